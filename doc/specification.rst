@@ -321,6 +321,12 @@ shared by all four. On each pilot:
    (q - qr_Y) mod 4 with q = (qr_X + k) mod 4, or 0 if the Y pilot is an
    error. This pilot counts no slip.
 
+The RTL keeps only ``H_0``, the history of the received X quadrants. ``H_k``
+is ``H_0`` with each 2-bit field turned by k (plus k, mod 4) and bit 6, the
+low bit of an older field, flipped with k's low bit. Every bit of a history
+comes from the last four pilots, so this equals the ``H_k`` above whenever the
+fill count is 4, the only time a history is read.
+
 During acquisition every decision is (0, 0): no rotation is applied until
 the corrector is in sequence lock. The pilot that completes acquisition also
 decides (0, 0), so its turns first apply to the frame of the next pilot.

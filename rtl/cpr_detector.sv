@@ -36,23 +36,28 @@ module cpr_detector
   assign decision_i = decide(symbol_i);
   assign decision_q = decide(symbol_q);
 
-  // Previous valid symbol
+  // Previous valid symbol. A decision is never zero, so its bit 0 is 1 for
+  // every symbol: one register (previous_valid) stands for bit 0 of both
+  // previous decisions, which are zero only until the first valid symbol.
   logic [7:0] previous_i;
   logic [7:0] previous_q;
-  logic [2:0] previous_decision_i;
-  logic [2:0] previous_decision_q;
+  logic       previous_valid;
+  logic [2:1] previous_decision_i;
+  logic [2:1] previous_decision_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       previous_i <= '0;
       previous_q <= '0;
+      previous_valid <= 1'b0;
       previous_decision_i <= '0;
       previous_decision_q <= '0;
     end else if (valid) begin
       previous_i <= symbol_i;
       previous_q <= symbol_q;
-      previous_decision_i <= decision_i;
-      previous_decision_q <= decision_q;
+      previous_valid <= 1'b1;
+      previous_decision_i <= decision_i[2:1];
+      previous_decision_q <= decision_q[2:1];
     end
   end
 
@@ -94,11 +99,11 @@ module cpr_detector
   assign invert_q = !previous_decision_q[2];
   assign timing_next = single_term(previous_i, 1'b1, invert_previous_i)
                      + double_term(previous_i, outer_i, invert_previous_i)
-                     + single_term(symbol_i, |previous_decision_i, invert_i)
+                     + single_term(symbol_i, previous_valid, invert_i)
                      + double_term(symbol_i, previous_outer_i, invert_i)
                      + single_term(previous_q, 1'b1, invert_previous_q)
                      + double_term(previous_q, outer_q, invert_previous_q)
-                     + single_term(symbol_q, |previous_decision_q, invert_q)
+                     + single_term(symbol_q, previous_valid, invert_q)
                      + double_term(symbol_q, previous_outer_q, invert_q)
                      + {10'd0, invert_previous_i, 1'b0}
                      + {10'd0, invert_i, 1'b0}

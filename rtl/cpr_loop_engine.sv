@@ -65,7 +65,7 @@ module cpr_loop_engine
   logic [S-1:0]       mask3;
   logic [S-1:0]       mask4;
   logic [S-1:0][11:0] own4;
-  logic signed [12:0] tpair4 [S];
+  logic [S-1:0][12:0] tpair4;
 
   assign mask3 = stage3_tag & {S{stage3_valid}};
 
@@ -87,9 +87,9 @@ module cpr_loop_engine
 
   // S5: partial sums of each half
   logic [S-1:0]       mask5;
-  logic [2:0]         count5 [2];
-  logic signed [13:0] sum_e5 [2];
-  logic signed [14:0] sum_t5 [2];
+  logic [1:0][2:0]    count5;
+  logic [1:0][13:0]   sum_e5;
+  logic [1:0][14:0]   sum_t5;
   logic [S-1:0][11:0] own5;
 
   always_ff @(posedge clk) begin
@@ -110,8 +110,8 @@ module cpr_loop_engine
     for (int h = 0; h < 2; h++) begin
       sum_e5[h] <= 14'($signed(own4[HALF*h])) + 14'($signed(own4[HALF*h+1]))
                  + 14'($signed(own4[HALF*h+2])) + 14'($signed(own4[HALF*h+3]));
-      sum_t5[h] <= 15'(tpair4[HALF*h]) + 15'(tpair4[HALF*h+1])
-                 + 15'(tpair4[HALF*h+2]) + 15'(tpair4[HALF*h+3]);
+      sum_t5[h] <= 15'($signed(tpair4[HALF*h])) + 15'($signed(tpair4[HALF*h+1]))
+                 + 15'($signed(tpair4[HALF*h+2])) + 15'($signed(tpair4[HALF*h+3]));
     end
     own5 <= own4;
   end
@@ -119,7 +119,15 @@ module cpr_loop_engine
   // S6: totals and the reciprocal of the lane count
   logic [S-1:0]       mask6;
   logic               active6;
+  logic [11:0]        reciprocal5;
+  logic [9:0]         reciprocal_bits6;
   logic [11:0]        reciprocal6;
+
+  // Bits 1, 3 and 7 of R[n] are equal for every lane count, so one register
+  // (bit 5 of reciprocal_bits6) holds all three
+  assign reciprocal5 = reciprocal(4'(count5[0]) + 4'(count5[1]));
+  assign reciprocal6 = {reciprocal_bits6[9:2], reciprocal_bits6[5], reciprocal_bits6[1],
+                        reciprocal_bits6[5], reciprocal_bits6[0]};
   logic signed [14:0] sum_e6;
   logic signed [15:0] sum_t6;
   logic [S-1:0][11:0] own6;
@@ -128,25 +136,25 @@ module cpr_loop_engine
     if (core_reset) begin
       mask6 <= '0;
       active6 <= 1'b0;
-      reciprocal6 <= 12'd0;
+      reciprocal_bits6 <= 10'd0;
     end else begin
       mask6 <= mask5;
       active6 <= |mask5;
-      reciprocal6 <= reciprocal(4'(count5[0]) + 4'(count5[1]));
+      reciprocal_bits6 <= {reciprocal5[11:4], reciprocal5[2], reciprocal5[0]};
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_e6 <= 15'(sum_e5[0]) + 15'(sum_e5[1]);
-    sum_t6 <= 16'(sum_t5[0]) + 16'(sum_t5[1]);
+    sum_e6 <= 15'($signed(sum_e5[0])) + 15'($signed(sum_e5[1]));
+    sum_t6 <= 16'($signed(sum_t5[0])) + 16'($signed(sum_t5[1]));
     own6 <= own5;
   end
 
   // S7: products with the three digits of R[n]
   logic [S-1:0]       mask7;
   logic               active7;
-  logic signed [18:0] product_e7 [3];
-  logic signed [19:0] product_t7 [3];
+  logic [2:0][18:0]   product_e7;
+  logic [2:0][19:0]   product_t7;
   logic [S-1:0][11:0] own7;
 
   always_ff @(posedge clk) begin
@@ -179,7 +187,8 @@ module cpr_loop_engine
   logic [S-1:0][11:0] own8;
   logic signed [12:0] tmean;
 
-  assign tmean = 13'(((24'(product_t7[2]) <<< 4) + 24'(product_t7[1]) + 24'(product_t7[0] >>> 4)
+  assign tmean = 13'(((24'($signed(product_t7[2])) <<< 4) + 24'($signed(product_t7[1]))
+                      + 24'($signed(product_t7[0]) >>> 4)
                       + 24'sd128) >>> 8);
 
   always_ff @(posedge clk) begin
@@ -193,7 +202,8 @@ module cpr_loop_engine
   end
 
   always_ff @(posedge clk) begin
-    mean8 <= 12'(((23'(product_e7[2]) <<< 4) + 23'(product_e7[1]) + 23'(product_e7[0] >>> 4)
+    mean8 <= 12'(((23'($signed(product_e7[2])) <<< 4) + 23'($signed(product_e7[1]))
+                  + 23'($signed(product_e7[0]) >>> 4)
                   + 23'sd128) >>> 8);
     timing_proportional8 <= 16'(tmean) <<< tkp_next;
     timing_integral8 <= 20'(tmean) <<< tki_next;
@@ -202,8 +212,8 @@ module cpr_loop_engine
 
   // S9: weighted error of each subcarrier, as the two loop steps
   logic signed [12:0] error [S];
-  logic [15:0]        proportional9 [S];
-  logic signed [19:0] integral9 [S];
+  logic [S-1:0][15:0] proportional9;
+  logic [S-1:0][19:0] integral9;
 
   always_comb begin
     for (int s = 0; s < S; s++)

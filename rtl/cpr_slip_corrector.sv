@@ -48,26 +48,34 @@ module cpr_slip_corrector
   assign quadrant_x = quadrant(symbol_x[7], symbol_x[15]);
   assign quadrant_y = quadrant(symbol_y[7], symbol_y[15]);
 
-  // Acquisition state
+  // Acquisition state. Hypothesis k's candidates are the X quadrants turned
+  // by k, so one history of the received X quadrants serves all four: for
+  // hypothesis k each 2-bit field is turned by k, and bit 6 (the low bit of
+  // an older field) flips with k's low bit. The history is read only once
+  // four pilots have filled it, so its reset value needs no turning.
   logic locked;
   logic [2:0] fill;
-  logic [3:0][6:0] history;
+  logic [6:0] history;
   logic [3:0][1:0] run;
 
   // Hypotheses
   logic [3:0][1:0] candidate;
   logic [3:0] match;
   logic [3:0] found;
+  logic [3:0][6:0] history_turned;
   logic [3:0][6:0] history_next;
   logic [3:0][1:0] run_next;
   logic [1:0] hypothesis;
   logic [1:0] entry_turn_y;
 
   for (genvar k = 0; k < 4; k++) begin : g_hypothesis
-    assign candidate[k] = quadrant_x + 2'(k);
-    assign match[k] = fill == 3'd4 && next_pilot(history[k][6:4]) == candidate[k];
+    localparam logic [1:0] TURN = 2'(k);
+    assign candidate[k] = quadrant_x + TURN;
+    assign history_turned[k] = {history[6] ^ TURN[0], history[5:4] + TURN,
+                                history[3:2] + TURN, history[1:0] + TURN};
+    assign match[k] = fill == 3'd4 && next_pilot(history_turned[k][6:4]) == candidate[k];
     assign found[k] = !error_x && match[k] && run[k] == 2'd3;
-    assign history_next[k] = {history[k][4:0], candidate[k]};
+    assign history_next[k] = {history_turned[k][4:0], candidate[k]};
     assign run_next[k] = match[k] ? run[k] + 2'd1 : 2'd0;
   end
 
@@ -126,7 +134,7 @@ module cpr_slip_corrector
       end else begin
         fill <= (fill == 3'd4) ? fill : fill + 3'd1;
         run <= run_next;
-        history <= history_next;
+        history <= history_next[0];
       end
     end else if (pilot) begin
       lfsr <= {lfsr[4:0], expected};
