@@ -3,10 +3,14 @@ include = "signoff/cpr.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder; another run's folder with -D flow=build/NAME
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/cpr/results/1_2_yosys.v"
-odb = "build/cpr/results/6_final.odb"
-gds = "build/cpr/results/6_final.gds"
+synth = "$flow/results/asap7/cpr/base/1_2_yosys.v"
+odb = "$flow/results/asap7/cpr/base/6_final.odb"
+gds = "$flow/results/asap7/cpr/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -59,12 +63,8 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each into its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test mode takes the reset ports straight to the resets, which the tester holds inactive while the chains shift"
-
+# Shift mode needs no reset entry: sign-off searches no crossing there (the
+# tester holds both reset ports inactive while the chains shift).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node/config_request$*", "u_ring_node/config_acknowledge$*", "u_ring_node/snapshot_request$*", "u_ring_node/snapshot_acknowledge$*", "u_ring_node/core_ready$*"]
