@@ -184,11 +184,15 @@ for {set column 0} {$column < $cpr::columns} {incr column} {
 }
 lappend chains [list ring_clk [cpr::u_order $ring]]
 
+# A port's bit as a plain name (scan_in[3] gives scan_in_3), since brackets
+# inside a cell or net name are read as a bus index by parasitics readers
+proc cpr::port_name {port} { return [string map {[ _ ] ""} $port] }
+
 # Port buffers, placed at the port: scan ports get one each, like the rest
 proc cpr::port_buffer {port input output} {
   set block [cpr::block]
   set master [[ord::get_db] findMaster $cpr::port_buffer]
-  set buffer [odb::dbInst_create $block $master "${port}_buffer"]
+  set buffer [odb::dbInst_create $block $master "[cpr::port_name $port]_buffer"]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
   set box [[$block findBTerm $port] getBBox]
@@ -245,7 +249,7 @@ foreach chain $chains {
     set port_net [cpr::new_net $scan_in]
     $bterm connect $port_net
   }
-  set previous [cpr::new_net "${scan_in}_buffered"]
+  set previous [cpr::new_net "[cpr::port_name $scan_in]_buffered"]
   cpr::port_buffer $scan_in $port_net $previous
 
   set position 0
