@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/cpr.toml
 
-.PHONY: all vectors pilot-map lint bench function scan-shift scan-shift-test fourstate fourstate-test vt-mix vt-mix-test early ci signoff clean
+.PHONY: all vectors pilot-map lint bench function scan-shift scan-shift-test fourstate fourstate-test vt-mix vt-mix-test vt-mix-stages macro-row macro-row-test early ci signoff signoff-checks record clean
 
 all: bench
 
@@ -39,6 +39,15 @@ fourstate-test:
 vt-mix:
 	$(PYTHON) scripts/vt_mix.py $(FLOW_RESULTS)/1_2_yosys.v --label synthesis
 
+# Every database of the flow, SLVT at most 35% of the cells at each
+vt-mix-stages: netlists
+	status=0; \
+	$(PYTHON) scripts/vt_mix.py $(FLOW_RESULTS)/1_2_yosys.v --label synthesis || status=1; \
+	for stage in $(FLOW_STAGES); do \
+		$(PYTHON) scripts/vt_mix.py $(FLOW_WORK)/netlists/$$stage.v --label $$stage || status=1; \
+	done; \
+	exit $$status
+
 vt-mix-test:
 	! $(PYTHON) scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v
 
@@ -61,11 +70,43 @@ scan-shift-test:
 	grep -q '^chain 14 .* FAIL$$' build/scan-shift/fault.log && \
 	test $$(grep -c '^chain .* PASS$$' build/scan-shift/fault.log) -eq 14
 
+# M6 over the register-file row of the final database (review finding R9)
+MACRO_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+macro-row:
+	mkdir -p $(FLOW_WORK)/netlists
+	CPR_DEF_DB=$(FLOW_RESULTS)/6_final.odb CPR_DEF=$(FLOW_WORK)/netlists/6_final.def \
+		openroad -no_init -no_splash -exit flow/tcl/write_def.tcl > $(FLOW_WORK)/netlists/6_final_def.log 2>&1
+	$(PYTHON) scripts/macro_row_m6.py $(FLOW_WORK)/netlists/6_final.def --lef $(MACRO_LEF)
+
+macro-row-test:
+	$(PYTHON) scripts/macro_row_m6.py tests/cases/macro_row_m6_good.def --lef $(MACRO_LEF)
+	! $(PYTHON) scripts/macro_row_m6.py tests/cases/macro_row_m6_crowded.def --lef $(MACRO_LEF)
+
 # Constraints and taps on the placed database
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-ci: pilot-map vt-mix-test check-floorplan-test fourstate-test function fourstate ci-place vt-mix early scan-shift scan-shift-test
+# The level from the RTL to GDS, the whole sign-off run, and our own checks on
+# the final database. Every step runs; the target fails if any of them fails.
+SIGNOFF_ARGS ?=
+signoff: final
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.odb || status=1; \
+	scripts/fourstate.sh || status=1; \
+	$(MAKE) vt-mix-stages || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) macro-row || status=1; \
+	exit $$status
+
+# Renew runs/signoff.csv from a whole run (not in CI)
+record:
+	$(SIGNOFF) run $(CONFIG) --record
+
+ci: pilot-map vt-mix-test macro-row-test check-floorplan-test fourstate-test function fourstate ci-place vt-mix early scan-shift scan-shift-test
 
 clean:
 	rm -rf build/flow build/signoff build/fourstate build/fourstate-fault build/scan-shift

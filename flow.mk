@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place place-report ci-place check-floorplan check-floorplan-test
+.PHONY: synth floorplan place cts route final place-report ci-place check-floorplan check-floorplan-test netlists
 
 synth:
 	$(ORFS) synth
@@ -37,6 +37,29 @@ floorplan: $(FLOW_RESULTS)/1_synth.sdc
 
 place: $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) place
+
+cts: $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) cts
+
+route: $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) route
+
+# Fill, the final report with both corners' parasitics, and the GDS
+final: $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) finish
+	test -s $(FLOW_RESULTS)/6_final.odb
+	test -s $(FLOW_RESULTS)/6_final.gds
+
+# A netlist of each stage's database, for the Vt-mix count
+FLOW_STAGES = 3_place 4_cts 5_route 6_final
+netlists:
+	mkdir -p $(FLOW_WORK)/netlists
+	for stage in $(FLOW_STAGES); do \
+		test -s $(FLOW_RESULTS)/$$stage.odb || { echo "netlists: missing $$stage.odb"; exit 1; }; \
+		CPR_NETLIST_DB=$(FLOW_RESULTS)/$$stage.odb CPR_NETLIST=$(FLOW_WORK)/netlists/$$stage.v \
+			openroad -no_init -no_splash -exit flow/tcl/write_netlist.tcl > $(FLOW_WORK)/netlists/$$stage.log 2>&1 || \
+			{ tail -5 $(FLOW_WORK)/netlists/$$stage.log; exit 1; }; \
+	done
 
 # Slack at the slow corner in each mode, region use and a picture
 place-report:
