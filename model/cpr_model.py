@@ -120,7 +120,7 @@ class SlipCorrector:
         self.fill = 0
         self.run = [0] * 4
 
-    def _history_full(self):
+    def _history_full(self, k):
         return self.fill == 4
 
     def _open_window(self):
@@ -153,7 +153,7 @@ class SlipCorrector:
                     p1 = ((h >> 6) ^ (h >> 5)) & 1
                     shifted = ((h << 1) | p1) & 0x7F
                     p0 = ((shifted >> 6) ^ (shifted >> 5)) & 1
-                    if self._history_full() and (p1, p0) == (b1, b0):
+                    if self._history_full(k) and (p1, p0) == (b1, b0):
                         self.run[k] += 1
                     else:
                         self.run[k] = 0

@@ -102,7 +102,7 @@ class FarEnd:
 # corrector faults that a case must tell apart from the model
 
 class CountsEarly(SlipCorrector):
-    def _history_full(self):
+    def _history_full(self, k):
         return True
 
 
@@ -136,7 +136,53 @@ class LosesAtNine(SlipCorrector):
     LOSS_COUNT = 9
 
 
+# hypotheses on one turned history, one of them counting before it is full
+
+class HistoryUnknown(Exception):
+    pass
+
+
+def turned_history(history, k):
+    fields = sum((((history >> shift) + k) & 3) << shift for shift in (0, 2, 4))
+    return ((history ^ ((k & 1) << 6)) & 0x40) | fields
+
+
+class CountsEarlyInHypothesis(SlipCorrector):
+    HYPOTHESIS = None
+
+    def reset(self):
+        super().reset()
+        # a shared history of 0 gives hypothesis k the turned zero, not zero
+        self.history = [turned_history(0, k) for k in range(4)]
+
+    def _history_full(self, k):
+        return k == self.HYPOTHESIS or super()._history_full(k)
+
+    def _restart_acquisition(self):
+        # The history after a loss of lock is not fixed, so a replay of this
+        # fault stops there.
+        raise HistoryUnknown
+
+
+class CountsEarlyInHypothesis0(CountsEarlyInHypothesis):
+    HYPOTHESIS = 0
+
+
+class CountsEarlyInHypothesis1(CountsEarlyInHypothesis):
+    HYPOTHESIS = 1
+
+
+class CountsEarlyInHypothesis2(CountsEarlyInHypothesis):
+    HYPOTHESIS = 2
+
+
+class CountsEarlyInHypothesis3(CountsEarlyInHypothesis):
+    HYPOTHESIS = 3
+
+
 ACQUISITION_FAULTS = (CountsEarly, RefillsFromTwo, LocksAtThree, LocksAtTwo)
+EARLY_HYPOTHESIS_FAULTS = (CountsEarlyInHypothesis0, CountsEarlyInHypothesis1,
+                           CountsEarlyInHypothesis2, CountsEarlyInHypothesis3)
 WINDOW_FAULTS = (EndlessWindow, ShortWindow, LosesAtSeven, LosesAtNine)
 
 
@@ -159,7 +205,13 @@ WINDOW_READINGS = (WindowFromLockPilot, WindowFromReset)
 
 def replay(corrector_class, inputs):
     corrector = corrector_class()
-    return [corrector.pilot(ys) for ys in inputs]
+    trace = []
+    for ys in inputs:
+        try:
+            trace.append(corrector.pilot(ys))
+        except HistoryUnknown:
+            break
+    return trace
 
 
 def exit_turns(decision, ambiguous, p):
@@ -191,15 +243,28 @@ def ideal_pilots(state, turns, errors, count):
     return inputs
 
 
-def far_start(rng, turn_choices, errors, faults, count=20):
-    """A far-end start state and turn whose acquisition tells every fault apart."""
-    found = []
+def far_start(rng, choices, faults, wanted=(), count=20):
+    """A far-end start state, turn and error plan, from choices of (turns, errors),
+    whose acquisition tells every fault apart and as many of the wanted faults as
+    any such start, the earliest first. Returns (state, turns, errors, shown) with
+    shown the wanted faults told apart."""
+    found, best = [], None
     for state in range(1, 128):
-        for turns in turn_choices:
+        for turns, errors in choices:
+            if not faults and not wanted:
+                found.append((state, tuple(turns), errors, ()))
+                continue
             inputs = ideal_pilots(state, turns, errors, count)
             trace = replay(SlipCorrector, inputs)
-            if all(first_difference(trace, replay(fault, inputs)) for fault in faults):
-                found.append((state, tuple(turns)))
+            if not all(first_difference(trace, replay(fault, inputs)) for fault in faults):
+                continue
+            differences = {fault: first_difference(trace, replay(fault, inputs)) for fault in wanted}
+            shown = tuple(fault for fault in wanted if differences[fault])
+            score = (len(shown), -max([differences[fault] for fault in shown] + [0]))
+            if best is None or score > best:
+                found, best = [], score
+            if score == best:
+                found.append((state, tuple(turns), errors, shown))
     if not found:
         raise ScenarioError(f"no far-end start state tells apart {[f.__name__ for f in faults]}")
     return rng.choice(found)
@@ -1012,16 +1077,19 @@ def place_far_ends(run, starts, phase_spread=6.0):
         far.phase = math.radians(run.rng.uniform(-phase_spread, phase_spread)) - run.common_phase
 
 
-def acquisition_starts(run, turns, errors, faults):
+def acquisition_starts(run, turns, errors, faults, wanted=None):
     """Start states that expose as many of the faults, in their order, as each
-    subcarrier's turn allows. Returns the starts and the faults exposed."""
+    subcarrier's turn allows, and then as many of its wanted faults as they can.
+    Returns the starts and the faults exposed."""
     starts, exposed = {}, {}
     for s, turn in enumerate(turns):
         own = {j: polarizations[s] for j, polarizations in errors.items() if s in polarizations}
         for count in range(len(faults), -1, -1):
             try:
-                starts[s] = far_start(run.rng, [turn], own, faults[:count])
-                exposed[s] = faults[:count]
+                state, _, _, shown = far_start(run.rng, [(turn, own)], faults[:count],
+                                               (wanted or {}).get(s, ()))
+                starts[s] = (state, turn)
+                exposed[s] = faults[:count] + shown
                 break
             except ScenarioError:
                 continue
@@ -1030,12 +1098,13 @@ def acquisition_starts(run, turns, errors, faults):
 
 def run_acquisition():
     run = Run("acquisition", 104, "acquisition from chosen far-end states, restart, loss of lock, "
-              "bad-pilot windows")
+              "bad-pilot windows, early run counts")
     turns = [(x, (x + d) % 4) for x, d in ((0, 0), (1, 1), (2, 3), (3, 0), (0, 2), (1, 3), (2, 1), (3, 2))]
     run.start({0x01: 0xFF, 0x02: 0x12, 0x03: 0x10, 0x04: 0x10},
               far_ends(run.rng, phase_spread=6, turns=turns))
     errors = {3: {7: (0,)}, 8: {0: (1,)}}
-    starts, exposed = acquisition_starts(run, turns, errors, ACQUISITION_FAULTS)
+    missing = {s: EARLY_HYPOTHESIS_FAULTS for s in range(8)}
+    starts, exposed = acquisition_starts(run, turns, errors, ACQUISITION_FAULTS, missing)
     if any(CountsEarly not in faults for faults in exposed.values()):
         raise ScenarioError("acquisition: a first acquisition does not expose CountsEarly")
     run.frame()
@@ -1053,6 +1122,7 @@ def run_acquisition():
         run.frame()
     for s, faults in exposed.items():
         check_corrector_cases(run, [s], faults)
+        missing[s] = tuple(fault for fault in missing[s] if fault not in faults)
 
     def restart():
         for s in restarted:
@@ -1085,8 +1155,9 @@ def run_acquisition():
     # pilot 16, where windows start in every reading; no turn is 0, so that
     # every decision shows at the exit
     second = [(1, 2), (2, 1), (3, 3), (1, 1), (2, 3), (3, 2), (1, 3), (2, 2)]
-    starts, exposed = acquisition_starts(run, second, {8: {s: (0,) for s in range(8)}}, ACQUISITION_FAULTS)
-    if any(faults != ACQUISITION_FAULTS for faults in exposed.values()):
+    starts, exposed = acquisition_starts(run, second, {8: {s: (0,) for s in range(8)}},
+                                         ACQUISITION_FAULTS, missing)
+    if any(faults[:len(ACQUISITION_FAULTS)] != ACQUISITION_FAULTS for faults in exposed.values()):
         raise ScenarioError(f"acquisition: turns {second} do not expose every fault")
     run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0x00)))
     run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0xFF)))
@@ -1147,9 +1218,44 @@ def run_acquisition():
             hooks[10] = lambda pilot=pilot: check(pilot)
         run.frame(errors=errors, hooks=hooks)
     check_corrector_cases(run, range(8), ACQUISITION_FAULTS + WINDOW_FAULTS, WINDOW_READINGS)
+    for s, faults in exposed.items():
+        check_corrector_cases(run, [s], faults[len(ACQUISITION_FAULTS):])
+        missing[s] = tuple(fault for fault in missing[s] if fault not in faults)
     run.frames(2)
     run.idle(120)
     for address in [0x07] + list(range(0x10, 0x20)):
+        run.ring_read(address)
+    run.settle()
+
+    # Column resets until every column has shown each hypothesis counting
+    # before its history is full. The Y turn is never 0, so that every
+    # decision shows at the exit.
+    plans = [{}] + [{j: (0,)} for j in range(2, 9)]
+    while any(missing.values()):
+        starts, errors, last = {}, {}, 0
+        for s in range(8):
+            choices = [((x, 1 + (s + x) % 3), plan) for x in range(4) for plan in plans]
+            state, turn, own, shown = far_start(run.rng, choices, (), missing[s], count=16)
+            if missing[s] and not shown:
+                raise ScenarioError(f"acquisition: no start on subcarrier {s} shows "
+                                    f"{[fault.__name__ for fault in missing[s]]}")
+            starts[s] = (state, turn)
+            for j, polarizations in own.items():
+                errors.setdefault(j, {})[s] = polarizations
+            inputs = ideal_pilots(state, turn, own, 16)
+            trace = replay(SlipCorrector, inputs)
+            last = max([last] + [first_difference(trace, replay(fault, inputs)) for fault in shown])
+            exposed[s] = shown
+        run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0x00)))
+        run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0xFF)))
+        for pilot in range(1, last + 3):
+            hooks = {0: lambda starts=starts: place_far_ends(run, starts)} if pilot == 1 else {}
+            run.frame(errors=errors.get(pilot), hooks=hooks)
+        for s, faults in exposed.items():
+            check_corrector_cases(run, [s], faults)
+            missing[s] = tuple(fault for fault in missing[s] if fault not in faults)
+    run.idle(120)
+    for address in [0x07] + list(range(0x18, 0x20)):
         run.ring_read(address)
     run.finish(tail=80)
     return run
