@@ -44,7 +44,8 @@ vt-mix-stages: netlists
 	status=0; \
 	$(PYTHON) scripts/vt_mix.py $(FLOW_RESULTS)/1_2_yosys.v --label synthesis || status=1; \
 	for stage in $(FLOW_STAGES); do \
-		$(PYTHON) scripts/vt_mix.py $(FLOW_WORK)/netlists/$$stage.v --label $$stage || status=1; \
+		name=$$(echo $$stage | tr / _); \
+		$(PYTHON) scripts/vt_mix.py $(FLOW_WORK)/netlists/$$name.v --label $$stage || status=1; \
 	done; \
 	exit $$status
 
@@ -74,7 +75,7 @@ scan-shift-test:
 MACRO_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 macro-row:
 	mkdir -p $(FLOW_WORK)/netlists
-	CPR_DEF_DB=$(FLOW_RESULTS)/6_final.odb CPR_DEF=$(FLOW_WORK)/netlists/6_final.def \
+	CPR_DEF_DB=$(ECO_RESULTS)/6_final.odb CPR_DEF=$(FLOW_WORK)/netlists/6_final.def \
 		openroad -no_init -no_splash -exit flow/tcl/write_def.tcl > $(FLOW_WORK)/netlists/6_final_def.log 2>&1
 	$(PYTHON) scripts/macro_row_m6.py $(FLOW_WORK)/netlists/6_final.def --lef $(MACRO_LEF)
 
@@ -94,8 +95,8 @@ signoff: final
 
 signoff-checks:
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) $(SIGNOFF_ARGS) || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(ECO_RESULTS)/6_final.odb --chains $(FLOW_RESULTS)/scan_chains.txt || status=1; \
 	scripts/fourstate.sh || status=1; \
 	$(MAKE) vt-mix-stages || status=1; \
 	$(MAKE) check-floorplan || status=1; \
@@ -104,7 +105,7 @@ signoff-checks:
 
 # Renew runs/signoff.csv from a whole run (not in CI)
 record:
-	$(SIGNOFF) run $(CONFIG) --record
+	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) --record
 
 ci: pilot-map vt-mix-test macro-row-test check-floorplan-test fourstate-test function fourstate ci-place vt-mix early scan-shift scan-shift-test
 

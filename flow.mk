@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final place-report ci-place check-floorplan check-floorplan-test netlists
+.PHONY: synth floorplan place cts route final eco place-report ci-place check-floorplan check-floorplan-test netlists
 
 synth:
 	$(ORFS) synth
@@ -44,21 +44,35 @@ cts: $(FLOW_RESULTS)/1_synth.sdc
 route: $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) route
 
-# Fill, the final report with both corners' parasitics, and the GDS
+# Fill, the final report and the GDS of the routed design, then the hold
+# ECO on it (variant eco), whose database and GDS are the ones signed off
 final: $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) finish
 	test -s $(FLOW_RESULTS)/6_final.odb
 	test -s $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) eco
+
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/cpr/eco
+ECO_HOLD_MARGIN = 8
+eco:
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		CPR_ECO_SOURCE=$(FLOW_RESULTS)/5_route.odb CPR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.odb
+	test -s $(ECO_RESULTS)/6_final.gds
 
 # A netlist of each stage's database, for the Vt-mix count
-FLOW_STAGES = 3_place 4_cts 5_route 6_final
+FLOW_STAGES = base/3_place base/4_cts base/5_route base/6_final eco/6_final
 netlists:
 	mkdir -p $(FLOW_WORK)/netlists
 	for stage in $(FLOW_STAGES); do \
-		test -s $(FLOW_RESULTS)/$$stage.odb || { echo "netlists: missing $$stage.odb"; exit 1; }; \
-		CPR_NETLIST_DB=$(FLOW_RESULTS)/$$stage.odb CPR_NETLIST=$(FLOW_WORK)/netlists/$$stage.v \
-			openroad -no_init -no_splash -exit flow/tcl/write_netlist.tcl > $(FLOW_WORK)/netlists/$$stage.log 2>&1 || \
-			{ tail -5 $(FLOW_WORK)/netlists/$$stage.log; exit 1; }; \
+		test -s $(FLOW_RESULTS)/../$$stage.odb || { echo "netlists: missing $$stage.odb"; exit 1; }; \
+		name=$$(echo $$stage | tr / _); \
+		CPR_NETLIST_DB=$(FLOW_RESULTS)/../$$stage.odb CPR_NETLIST=$(FLOW_WORK)/netlists/$$name.v \
+			openroad -no_init -no_splash -exit flow/tcl/write_netlist.tcl > $(FLOW_WORK)/netlists/$$name.log 2>&1 || \
+			{ tail -5 $(FLOW_WORK)/netlists/$$name.log; exit 1; }; \
 	done
 
 # Slack at the slow corner in each mode, region use and a picture

@@ -3,14 +3,16 @@ include = "signoff/cpr.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's work folder; another run's folder with -D flow=build/NAME
+# The flow's work folder, and its variant: eco is the routed design after the
+# hold ECO, base the routed design before it (-D flow=build/NAME -D variant=base)
 [vars]
 flow = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$flow/results/asap7/cpr/base/1_2_yosys.v"
-odb = "$flow/results/asap7/cpr/base/6_final.odb"
-gds = "$flow/results/asap7/cpr/base/6_final.gds"
+odb = "$flow/results/asap7/cpr/$variant/6_final.odb"
+gds = "$flow/results/asap7/cpr/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
