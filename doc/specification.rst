@@ -438,11 +438,13 @@ Size
 
 The first synthesis of the full-size RTL (eight subcarriers) gave 84,790
 cells. Rewriting the detector's decision products as one carry-save sum of
-sign-inverted y and 2y terms brought it to 80,038 cells, 6,787 of them flops,
-with 10,286 um2 of standard cells when every flop is counted as its scan twin
-(run ``synth-2`` in ``runs/``). That is more than twice the plan's estimate of
-36,600 cells, and the derotators (16 lanes of four 8 x 7 products) and the
-detectors hold most of it.
+sign-inverted y and 2y terms brought it to 80,038 cells. Taking out the
+registers that synthesis merged (see the slip corrector's single history
+above) gave the netlist that is hardened now: 82,002 cells, 6,683 of them
+flops, with 10,509 um2 of standard cells when every flop is counted as its
+scan twin (run ``synth-3`` in ``runs/``). That is more than twice the plan's
+estimate of 36,600 cells, and the derotators (16 lanes of four 8 x 7
+products) and the detectors hold most of it.
 
 The number of subcarriers stays at 8 (``NUM_SUBCARRIERS`` in
 ``rtl/cpr_pkg.sv``). Six or seven would come nearer the planned cell count,
@@ -455,11 +457,11 @@ Floorplan
 ---------
 
 The core is sized from the synthesized area at the starting utilization of
-54%: (10,286 + 8 x 234) um2 / 0.54 = 22,516 um2. At an aspect ratio of 2:1
-with the long edges north and south, that is 212.3 x 106.4 um, rounded to
-whole sites and rows, inside a 2.16 um margin (a whole number of rows, sites
-and M4 tracks, so that macros flush with the core edge keep their pins on
-track).
+54%: (10,509 + 8 x 234) um2 / 0.54 = 22,929 um2. At an aspect ratio of 2:1
+with the long edges north and south, that is 214.3 x 107.5 um (23,026 um2),
+rounded to whole sites and rows, inside a 2.16 um margin (a whole number of
+rows, sites and M4 tracks, so that macros flush with the core edge keep their
+pins on track). The die is 218.6 x 111.8 um (24,434 um2).
 
 .. list-table::
    :header-rows: 1
@@ -471,10 +473,10 @@ track).
      - 0 to 20 um
      - ring node, its synchronizers, pass-through stage 2
    * - column *s*
-     - 20 + 24.0 *s* um, 24.0 um wide
+     - 20 + 24.3 *s* um, 24.3 um wide
      - subcarrier *s*: derotators, detectors, slip corrector, delay line
    * - centre of the columns
-     - around 117 um
+     - around 118 um
      - loop engine sums, mean and timing loop
    * - east edge
      - last few um
@@ -491,8 +493,8 @@ the full height of the east and west edges and cross on M6 at the height of
 their own registers, away from the macro row, whose M6 tracks carry the
 straps over the register files.
 
-After detailed placement every column region holds between 45% and 58% of
-its free area in cells, and the west strip 40% (run ``place-3``), under the
+After detailed placement every column region holds between 38% and 57% of
+its free area in cells, and the west strip 39% (run ``place-4``), under the
 65% that leaves room for the clock tree and repair.
 
 Power grid

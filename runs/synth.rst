@@ -40,3 +40,44 @@ the planned size (they were not synthesized), but the block must carry 16
 symbols per cycle, and only eight subcarriers do that. The planned size of about 50,000 placed
 cells is therefore missed by roughly 60%; the derotator products are the
 first place to look for area.
+
+Registers that synthesis merged
+-------------------------------
+
+The first whole sign-off run (``signoff-1``, see ``signoff.rst``) showed
+that synthesis had merged registers with equal next-state functions and
+stored the loop engine's unpacked arrays as wide memory words, which the rtl
+check could not match. The RTL was changed at 5f38dd4 so that no register is
+redundant. ``synth-3`` is that RTL (the flow's count):
+
+::
+
+   cpr size: 82002 cells, 6683 scan-capable flops, 6699 sequential cells
+   cpr size: standard cells 10508.9 um2 (flops as scan), macros 1872.6 um2
+   cpr size: core 214.272 x 107.460 um at 54%
+   cpr vt synthesis: LVT 16730, RVT 42095, SLVT 23160 of 81985 cells (SLVT 28.2%)
+
+The slip correctors lost 503 cells and 104 flops with their single history,
+but the detectors grew by 2,448 cells (153 each), although their only change
+is that one previous-valid flop replaces bit 0 of the two previous decisions.
+We have not found why the mapping of the carry-save sum grew. The core is
+sized from this area, so the outline grew by 1.9 x 1.1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module (all instances)
+     - ``synth-2``
+     - ``synth-3``
+   * - detectors
+     - 14,576
+     - 17,024
+   * - slip correctors
+     - 3,918
+     - 3,415
+   * - loop engine
+     - 9,795
+     - 9,820
+   * - whole block
+     - 80,038
+     - 82,002
