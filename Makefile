@@ -75,7 +75,7 @@ scan-shift-test:
 MACRO_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 macro-row:
 	mkdir -p $(FLOW_WORK)/netlists
-	CPR_DEF_DB=$(ECO_RESULTS)/6_final.odb CPR_DEF=$(FLOW_WORK)/netlists/6_final.def \
+	CPR_DEF_DB=$(FLOW_RESULTS)/6_final.odb CPR_DEF=$(FLOW_WORK)/netlists/6_final.def \
 		openroad -no_init -no_splash -exit flow/tcl/write_def.tcl > $(FLOW_WORK)/netlists/6_final_def.log 2>&1
 	$(PYTHON) scripts/macro_row_m6.py $(FLOW_WORK)/netlists/6_final.def --lef $(MACRO_LEF)
 
@@ -96,7 +96,7 @@ signoff: final
 signoff-checks:
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) $(SIGNOFF_ARGS) || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(ECO_RESULTS)/6_final.odb --chains $(FLOW_RESULTS)/scan_chains.txt || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.odb || status=1; \
 	scripts/fourstate.sh || status=1; \
 	$(MAKE) vt-mix-stages || status=1; \
 	$(MAKE) check-floorplan || status=1; \

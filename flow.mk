@@ -44,13 +44,14 @@ cts: $(FLOW_RESULTS)/1_synth.sdc
 route: $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) route
 
-# Fill, the final report and the GDS of the routed design, then the hold
-# ECO on it (variant eco), whose database and GDS are the ones signed off
+# Fill, the final report and the GDS of the routed design
 final: $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) finish
 	test -s $(FLOW_RESULTS)/6_final.odb
 	test -s $(FLOW_RESULTS)/6_final.gds
-	$(MAKE) eco
+
+# Hold ECO on the routed design, written as the variant eco. Not part of
+# final: its incremental detailed route has not yet ended clean (runs/eco.rst).
 
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cpr/eco
 ECO_HOLD_MARGIN = 8
@@ -64,7 +65,7 @@ eco:
 	test -s $(ECO_RESULTS)/6_final.gds
 
 # A netlist of each stage's database, for the Vt-mix count
-FLOW_STAGES = base/3_place base/4_cts base/5_route base/6_final eco/6_final
+FLOW_STAGES = base/3_place base/4_cts base/5_route base/6_final
 netlists:
 	mkdir -p $(FLOW_WORK)/netlists
 	for stage in $(FLOW_STAGES); do \

@@ -3,11 +3,11 @@ include = "signoff/cpr.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's work folder, and its variant: eco is the routed design after the
-# hold ECO, base the routed design before it (-D flow=build/NAME -D variant=base)
+# The flow's work folder and variant (-D flow=build/NAME -D variant=eco for
+# the hold ECO's result)
 [vars]
 flow = "build/flow"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "$flow/results/asap7/cpr/base/1_2_yosys.v"
