@@ -1,0 +1,16 @@
+name,figure,value
+cpr,bench_carrier_loop_cycles,11
+cpr,bench_symbols_per_cycle,16
+cpr,cell_area_um2,10912.6
+cpr,core_area_um2,23025.7
+cpr,die_area_um2,24434.2
+cpr,excepted_endpoints,6560
+cpr,exceptions,20
+cpr,hold_slack_ns,0.000825
+cpr,max_delays_ns,14.8889
+cpr,period_ns,0.888889
+cpr,power_mw,141.289
+cpr,setup_slack_ns,0.000426
+cpr,synth_cells,82002
+cpr,timed_endpoints,30170
+cpr,wire_length_um,361237
