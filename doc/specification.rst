@@ -17,6 +17,11 @@ The block is hardened flat as one level, ``cpr`` (top module
 ``vreden_cpr``), on ASAP7 at 1.125 GHz at the slow corner (SS, 0.63 V,
 100 C). There is no hierarchy in the layout, so sign-off timing is flat.
 
+The RTL is frozen at commit 5f38dd4, whose routed layout passed the whole
+sign-off run (``signoff-2`` in ``runs/``). From then on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.
+
 Units
 -----
 

@@ -118,6 +118,109 @@ every flop counted as its scan twin, macros aside, unless marked.
      - 0 (router)
      -
 
-Records: ``synth.rst`` (size and the subcarrier count), ``place.rst``
-(floorplan, placement and slack) and ``cts.rst`` (a first clock tree,
-global route and detailed route).
+   * - ``signoff-1``
+     - 144b710
+     - whole sign-off on ``route-1``
+     - 83,877
+     - +9.8
+     - 0
+     - -17.8
+     - 0
+     - 0 (deck)
+     - 10,840
+
+   * - ``synth-3``
+     - 5f38dd4
+     - synthesis
+     - 82,002
+     -
+     -
+     -
+     -
+     -
+     - 10,509
+
+   * - ``place-4``
+     - 5f38dd4
+     - detailed placement
+     - 80,514
+     - +34.6
+     - 0
+     -
+     -
+     -
+     - 12,330 (with macros)
+
+   * - ``cts-2``
+     - 5f38dd4
+     - clock tree and repair
+     - 84,903
+     - 0 (flow)
+     - 0 (flow)
+     - +10.0 (flow)
+     -
+     -
+     - 12,604 (with macros)
+
+   * - ``grt-2``
+     - 5f38dd4
+     - global route and repair
+     -
+     - +2.4 (flow)
+     - 0 (flow)
+     - +10.0 (flow)
+     - 0
+     -
+     -
+
+   * - ``route-2``
+     - 5f38dd4
+     - detailed route, final, GDS
+     - 85,251
+     - +0.43
+     - 0
+     - +0.83 (FF)
+     -
+     - 0 (router)
+     -
+
+   * - ``eco-1``
+     - 144b710
+     - hold ECO on ``route-1``, stopped
+     -
+     -
+     -
+     - -12.5 before (flow)
+     -
+     -
+     -
+
+   * - ``eco-2``
+     - 5f38dd4
+     - hold ECO on ``route-2``, stopped
+     -
+     - +0.43 before (flow)
+     -
+     - +0.83 before (flow)
+     -
+     - 766,994 at 30%
+     -
+
+   * - ``signoff-2``
+     - 5f38dd4
+     - whole sign-off on ``route-2``, PASS
+     - 85,251
+     - +0.43
+     - 0
+     - +0.83 (FF)
+     - 0
+     - 0 (deck)
+     - 10,913
+
+Records: ``synth.rst`` (size, the subcarrier count, merged registers),
+``place.rst`` (floorplan, placement and slack), ``cts.rst`` (a first clock
+tree, global route and detailed route), ``signoff.rst`` (the whole sign-off
+runs, the review runs and the Vt mix of each database) and ``eco.rst`` (the
+hold ECO trials). From ``signoff-1`` on, WNS, TNS and hold are sign-off's own,
+worst over the corners, with parasitics extracted from the routed layout.
+``runs/layout.png`` is ``route-2`` after fill.

@@ -51,3 +51,140 @@ Causes, and what we changed:
   in this run, so no functional difference was seen at the outputs.
 
 The next whole run is made on a clean rebuild with these changes.
+
+Second whole run: SIGNOFF PASS
+------------------------------
+
+``signoff-2`` is ``make signoff-checks FLOW_WORK=build/flow-c
+SIGNOFF_ARGS=--record``: the whole sign-off run with ``--record`` (which
+wrote ``runs/signoff.csv``), then the scan shift simulation, the four-state
+run, the Vt mix of every database, the floorplan check and the M6 use over
+the register-file row. The database is ``route-2``, a clean rebuild of the
+RTL at 5f38dd4 with the flow of d5dcdc5 in an empty work folder, through
+``make final`` (``synth-3``, ``place-4``, ``cts-2``, ``grt-2``,
+``route-2``). The run took 18 minutes and ended:
+
+::
+
+   SIGNOFF PASS cpr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+   * - func
+     - SS
+     - +0.43
+     - 0
+     - +8.19
+   * - func
+     - TT
+     - +220.8
+     - 0
+     - +5.62
+   * - func
+     - FF
+     - +256.6
+     - 0
+     - +0.83
+   * - shift
+     - SS
+     - +4,684.8
+     - 0
+     - +8.19
+   * - shift
+     - TT
+     - +4,750.0
+     - 0
+     - +5.62
+   * - shift
+     - FF
+     - +4,787.6
+     - 0
+     - +0.83
+
+Both margins are under a picosecond: the slow-corner setup path ends at
+``u_loop_engine/proportional9[11]`` and the fast-corner hold path at a scan
+input in the derotators. Other figures of the run:
+
+::
+
+   drop/VDD        2.6814 % (at most 3), 18.8 mV at u_column_gen[0].u_column/u_delay_ram/u_macro
+   drop/VSS        2.6444 % (at most 3), 18.5 mV at u_column_gen[2].u_column/u_delay_ram/u_macro
+   power           141.3 mW (87.7 mW of it the eight register files' Liberty and budget)
+   drc             0 violations (53 of 264 windows; 23,171 markers in 16 stock rules not judged)
+   lvs, routing    pass; 361,237 um of wire, 0 router violations
+   rtl             pass; 181 of 21,774 compare points rest on 20,000 random cycles
+
+Review runs from this pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - run and result
+   * - R3 (column regions)
+     - ``make place-report`` on ``place-4``: west strip 39.0%, columns 38.3%
+       to 57.1% of their free area
+   * - R4 (unconstrained endpoints in func)
+     - ``signoff run --early`` on the stitched ``3_3_place_gp.odb``: lock,
+       placement, constrained, exceptions and sdc pass in both modes
+   * - R9 (M6 over the macro row)
+     - ``make macro-row`` on the final database: 2,839.9 um of signal wire on
+       M6 in the row, 4.74% of the 386 tracks that the straps leave free;
+       global route (``grt-2``) put 4.20% of M6 in use over the whole core,
+       with no overflow on any layer
+   * - R10 (port buffers)
+     - sign-off ``electrical``: ``0 ports meet logic with no buffer or pad
+       between``
+   * - R11 (register-file clocks)
+     - sign-off ``clocks``: clock slew 42.4 ps at TT (at most 60); port skew
+       of the core clock's 1,058 port registers 17.6 ps at SS, 13.9 at TT
+       and 12.1 at FF (at most 44.4)
+
+The Vt mix of each database (``make vt-mix-stages``; standard cells without
+taps and fill):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - cells
+     - LVT
+     - RVT
+     - SLVT
+   * - synthesis
+     - 81,985
+     - 20.4%
+     - 51.3%
+     - 28.2%
+   * - detailed placement
+     - 80,514
+     - 15.1%
+     - 56.1%
+     - 28.8%
+   * - clock tree
+     - 84,903
+     - 15.0%
+     - 57.6%
+     - 27.3%
+   * - route
+     - 85,251
+     - 15.0%
+     - 57.7%
+     - 27.3%
+   * - final
+     - 85,251
+     - 15.0%
+     - 57.7%
+     - 27.3%
+
+The scan shift simulation pushed a pattern through all 17 chains of the
+final netlist (6,683 flops, 1,456 shift cycles, no error), and the
+four-state run found no unknown control output in 360 cycles after reset.
+Not run on this database: the hold ECO (``runs/eco.rst``), the leakage
+recovery and its Vt mix, and a gate-level simulation with delays.
