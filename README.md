@@ -15,7 +15,7 @@ through in two cycles. It is hardened flat on ASAP7 at 1.125 GHz (SS, 0.63 V,
 
 **Status: SIGNOFF PASS.** The routed, filled layout of the RTL at commit
 5f38dd4 passed the whole sign-off run (`signoff-2`: 28 checks passed, none
-failed, five not applicable), and its figures are recorded in
+failed, six not applicable), and its figures are recorded in
 `runs/signoff.csv`. The block is flat: there is no hierarchy in the layout,
 and sign-off timing is flat. The leakage-recovery ECO that brings the block
 to the product's Vt mix has not been run.
