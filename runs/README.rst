@@ -206,6 +206,17 @@ every flop counted as its scan twin, macros aside, unless marked.
      - 766,994 at 30%
      -
 
+   * - ``eco-3``
+     - 5f38dd4
+     - hold ECO on ``route-2`` without the layer settings, crashed
+     -
+     -
+     -
+     -
+     -
+     - 1,968,711 after the first pass
+     -
+
    * - ``signoff-2``
      - 5f38dd4
      - whole sign-off on ``route-2``, PASS

@@ -34,6 +34,26 @@ from ``eco-1`` was reading the platform's routing-layer settings before the
 incremental global route; whether that rebuilt the guides for nets that
 were not touched was not checked.
 
+``eco-3`` repeated ``eco-2`` without reading the routing-layer settings,
+to test that change. It made the same repair (52 endpoints, 51 buffers, 556
+nets) and the detailed route went the same way, so that setting is not the
+cause:
+
+::
+
+   Completing 20% with 0 violations.
+   Completing 30% with 766994 violations.
+   Completing 60% with 1221690 violations.
+   Completing 100% with 1968711 violations.
+   Error: checkConnectivity break, net ring_out_data[26]
+   Segmentation fault
+
+The router then stopped on a net that the ECO did not touch. What breaks
+between 20% and 30% of the die was not found; the next things to check are
+the guides that the incremental global route writes for untouched nets and
+the supply pins of the new buffers, which are connected only after the
+route.
+
 Sign-off's own timing of ``route-2`` without the ECO (``signoff run
 --only corners,parasitics,slack,clocks,electrical``) passed every setup and
 hold item in both modes at SS, TT and FF, so the routed database is signed
