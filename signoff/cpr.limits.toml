@@ -88,3 +88,8 @@ min = 16
 [[goal]]
 figure = "bench_carrier_loop_cycles"
 max = 12
+
+# outline frozen with the RTL: die 218.592 x 111.780 um at the 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24435
