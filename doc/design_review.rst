@@ -27,7 +27,7 @@ testbench (``tb/cpr_tb.sv``, ``+test=NAME``) unless it says otherwise.
        rotation until sequence lock; a pilot map under which no quarter turn
        of a valid sequence is valid (``model/pilot_map_check.py``).
      - ``acquisition`` (far-end offset), ``core_reset``,
-       ``column_enable`` (subcarrier disabled for many pilots)
+       ``column_enable`` (subcarrier 2 disabled for 200 pilots)
    * - R2
      - With 12 or 14 lanes a shifted sum gives 0.75, 0.875 or 1.5 times the
        error, so both loop gains change with the lane count.

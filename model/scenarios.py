@@ -346,6 +346,11 @@ class Run:
         self.pilot_s0_cycles = []
         self.event_cycles = []
 
+        # columns whose clock gate is closed, as (first cycle, mask) at each change
+        self.gate_changes = []
+        self.gates_closed = 0
+        self.gates_idle = 0
+
     # time
 
     @property
@@ -385,6 +390,26 @@ class Run:
             flags &= ~(1 << 8)
         return flags, lanes, check if valid else 0xFFFF, tau
 
+    def _gates(self, n):
+        """Columns whose gate is closed in cycle n: subcarrier disabled, no symbol
+        tagged for it in S1 to S3, no column or core reset. A gate counts as
+        closed only from its second idle cycle on, so that the check does not
+        hinge on the cycle in which it closes."""
+        idle = 0
+        in_reset = self.reset_low is not None and n >= self.reset_low - 1 and (
+            self.first_taken is None or n < self.first_taken + 3)
+        if not in_reset:
+            core = self.core
+            busy = core.cfg.enable | core.s1.tag | core.s2.tag | core.s3.tag
+            if core.s0.valid and core.s0.pilot and core.pending is not None:
+                busy |= core.pending.enable & ~core.cfg.enable
+            idle = ~busy & 0xFF
+        closed = idle & self.gates_idle
+        self.gates_idle = idle
+        if closed != self.gates_closed or not self.gate_changes:
+            self.gate_changes.append((n, closed))
+            self.gates_closed = closed
+
     def tick(self, valid=False, pilot=False, lanes=None, fec=None):
         n = self.cycle
         self._ring_until(core_negedge_ps(n))
@@ -411,6 +436,7 @@ class Run:
 
         flags, out, check, tau = self._expected(n)
         self.expect.append((flags, out, check, tau))
+        self._gates(n)
         if self.frozen is not None:
             first = self.frozen.freeze_from + LATENCY
             if n >= first:
@@ -761,6 +787,12 @@ def write_case(run, ring_cycles):
             word = (mask << 80) | (exp_data << 48) | (data << 16) | (check << 3) \
                 | (exp_valid << 2) | (valid << 1) | rst_n
             f.write(f"{word:028x}\n")
+
+    with open(base + ".gates.hex", "w") as f:
+        f.write(f"// {HEADER}: columns whose clock gate is closed in run {run.name}, one change a line\n")
+        for cycle, mask in run.gate_changes:
+            f.write(f"{(cycle << 8) | mask:08x}\n")
+    run.info["gate_changes"] = len(run.gate_changes)
 
     if run.reference:
         first = run.reference[0][0]
@@ -1368,14 +1400,25 @@ def run_column_enable():
     # subcarrier 2 leaves with a pilot error in its last tagged pilot
     run.frame(errors={2: (0,)}, hooks=after_pilot(lambda: run.ring_write(0x01, 0xFB)))
     run.frame(errors={2: (0, 1)})
-    disabled_for = 48
+    disabled_for = 200
     for frame in range(disabled_for - 1):
         hooks = {}
-        if frame in (3, 40):
+        if frame in (3, 100, 190):
             hooks = {30: lambda: [run.ring_read(a) for a in (0x1A, 0x12, 0x07)]}
         run.frame(hooks=hooks)
     run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0xFF)))
-    run.frames(9)
+
+    # The channel phase drifts by tens of degrees in 200 frames, more than the
+    # reset carrier loop pulls in during an acquisition. It is put back near
+    # its quadrant, and the far end's sequence and turn stay as they are.
+    def near_quadrant(s):
+        far = run.far[s]
+        quarter = math.pi / 2
+        phase = far.phase + run.common_phase
+        far.phase = quarter * round(phase / quarter) + math.radians(run.rng.uniform(-6, 6)) - run.common_phase
+
+    run.frame(hooks={0: lambda: near_quadrant(2)})
+    run.frames(8)
     run.expect_lock([2])
     run.idle(120)
     for address in (0x07, 0x1A, 0x12, 0x1D, 0x15):

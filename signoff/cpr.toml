@@ -18,6 +18,14 @@ gds = "$flow/results/asap7/cpr/$variant/6_final.gds"
 name = "fakeregfile_64x64"
 model = ["tb/fakeregfile_64x64.sv"]
 
+# The bench again with the column clock check bound to the gate cells, which
+# reaches inside the design and so cannot be part of the main bench
+[[extra_bench]]
+top = "cpr_tb"
+files = ["tb/cpr_tb.sv", "tb/cpr_column_clock_check.sv"]
+timescale = "1ps/1ps"
+plusargs = ["+test=column_enable", "+test=phase_step", "+test=acquisition", "+test=core_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]

@@ -3,9 +3,10 @@
 
 module cpr_tb;
 
-  localparam int MaxCycles = 16384;
+  localparam int MaxCycles = 20480;
   localparam int MaxRingCycles = 4096;
   localparam int MaxReference = 64;
+  localparam int MaxGateChanges = 64;
   localparam int Latency = 132;
   localparam int ReportLimit = 20;
 
@@ -51,6 +52,7 @@ module cpr_tb;
   logic [299:0] expected [MaxCycles];
   logic [111:0] ring_case [MaxRingCycles];
   logic [255:0] reference [MaxReference];
+  logic [31:0]  gate_case [MaxGateChanges];
 
   string test_name = "workload";
   real   period_ns = 0.888889;
@@ -61,6 +63,7 @@ module cpr_tb;
   int    step_input_cycle = -1;
   int    reference_first = -1;
   int    reference_count = 0;
+  int    gate_changes = 0;
   bit    loaded = 1'b0;
   bit    core_done = 1'b0;
   bit    ring_done = 1'b0;
@@ -68,6 +71,12 @@ module cpr_tb;
   int    errors = 0;
   int    valid_outputs = 0;
   int    departure = -1;
+
+  // Columns whose clock gate the specification has closed in the current core
+  // cycle. No port shows them; tb/cpr_column_clock_check.sv checks them.
+  int         core_cycle = 0;
+  int         gate_next = 0;
+  logic [7:0] column_stopped = '0;
 
   function automatic void mismatch(string where, int cycle, string what, logic [255:0] want,
                                    logic [255:0] got);
@@ -96,13 +105,15 @@ module cpr_tb;
         "step_input_cycle": step_input_cycle = value;
         "reference_first":  reference_first = value;
         "reference_count":  reference_count = value;
+        "gate_changes":     gate_changes = value;
         default: ;
       endcase
     end
     $fclose(fd);
     if (cycles < 2 || cycles > MaxCycles || ring_cycles < 2 || ring_cycles > MaxRingCycles
-        || reference_count > MaxReference) begin
-      $display("BENCH FAIL: %s gives %0d core and %0d ring cycles", path, cycles, ring_cycles);
+        || reference_count > MaxReference || gate_changes < 1 || gate_changes > MaxGateChanges) begin
+      $display("BENCH FAIL: %s gives %0d core and %0d ring cycles, %0d gate changes", path, cycles,
+               ring_cycles, gate_changes);
       $finish;
     end
   endtask
@@ -118,6 +129,7 @@ module cpr_tb;
     $readmemh({base, ".ring.hex"}, ring_case, 0, ring_cycles - 1);
     if (reference_count > 0)
       $readmemh({base, ".reference.hex"}, reference, 0, reference_count - 1);
+    $readmemh({base, ".gates.hex"}, gate_case, 0, gate_changes - 1);
     $display("run %s: %0d core cycles of %0.6f ns, %0d ring cycles", test_name, cycles,
              period_ns, ring_cycles);
     loaded = 1'b1;
@@ -207,14 +219,24 @@ module cpr_tb;
     end
   endtask
 
+  task automatic follow_gates(int n);
+    core_cycle = n;
+    while (gate_next < gate_changes && int'(gate_case[gate_next][31:8]) <= n) begin
+      column_stopped = gate_case[gate_next][7:0];
+      gate_next++;
+    end
+  endtask
+
   initial begin
     wait (loaded);
     drive_core(0);
+    follow_gates(0);
     for (int n = 1; n < cycles; n++) begin
       @(negedge core_clk);
       check_core(n);
       measure(n);
       drive_core(n);
+      follow_gates(n);
     end
     @(negedge core_clk);
     core_done = 1'b1;

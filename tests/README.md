@@ -8,7 +8,7 @@ is written from `doc/specification.rst` and `doc/interface.rst` alone, and
 
     python3 model/scenarios.py
 
-It takes about 15 s and prints the size of each run. The cases are committed
+It takes about 30 s and prints the size of each run. The cases are committed
 with their generator, and the first line of every file says so. Do not edit
 them by hand.
 
@@ -25,10 +25,10 @@ specification. It prints `BENCH PASS` or `BENCH FAIL` last.
 | `workload` | 5801 | all eight subcarriers with random 16QAM, per-subcarrier phase and frequency offsets, a common laser phase walk, pilots from per-subcarrier LFSRs at random start states, FEC pass-through traffic; prints `FIGURE symbols_per_cycle` and gives the activity for power |
 | `phase_step` | 3563 | common phase steps of 18 degrees with 8, 7, 6, 3 and 1 subcarriers enabled (R2), both weights switched off in turn, seven columns enabled again; prints `FIGURE carrier_loop_cycles` |
 | `slips` | 3685 | Y a quarter turn from X (R6), quarter-turn and half-turn slips on both polarizations at and inside frame starts, pilot errors on X, Y and both, inputs that derotate to -128 in frames turned by one, two and three quarters (R7), every lane on every slicer edge in data symbols and in pilots |
-| `acquisition` | 8517 | acquisition from chosen far-end states and every quarter turn (R1), a pilot error during acquisition and one in the lock pilot, a far-end sequence restart on three subcarriers that costs their lock after 8 bad pilots, and their reacquisition; then every column reset again, an X pilot error in pilot 8, lock at pilot 16, and on every subcarrier 7 bad pilots at the end of a window and 7 at the start of the next (lock kept) and 8 spread over one window (lock lost) |
+| `acquisition` | 10317 | acquisition from chosen far-end states and every quarter turn (R1), a pilot error during acquisition and one in the lock pilot, a far-end sequence restart on three subcarriers that costs their lock after 8 bad pilots, and their reacquisition; then every column reset again, an X pilot error in pilot 8, lock at pilot 16, and on every subcarrier 7 bad pilots at the end of a window and 7 at the start of the next (lock kept) and 8 spread over one window (lock lost) |
 | `core_reset` | 2239 | a 40-cycle core reset in mid-traffic, counter and STATUS reads during the reset, a ring write in the first ring cycle after it, traffic from the first input cycle taken, configuration delivered again, outputs and counters after it |
 | `ring_reset` | 2861 | the timing loop driven into both limits of `Ft`, then a ring reset in mid-traffic: a request dropped inside it, reads of reset values from the first ring cycle after it, traffic going on with the old configuration, and a write that delivers the reset gains |
-| `column_enable` | 6565 | subcarrier 5 disabled for 16 frames while the other seven are checked (R5) and enabled again with no gap; subcarrier 2 disabled at a pilot with a pilot error, held off for 48 pilots while its counters are read twice, then reacquired (R1) |
+| `column_enable` | 16293 | subcarrier 5 disabled for 16 frames while the other seven are checked (R5) and enabled again with no gap; subcarrier 2 disabled at a pilot with a pilot error, held off for 200 pilots (12,800 symbols) while the other seven are checked and its counters are read three times, then reacquired with its far end 200 pilots further on in its sequence (R1) |
 | `gaps` | 5642 | a carrier offset ramped to 3.6 degrees per symbol, 12 invalid cycles after a symbol, slips in frames with 2, 70 and 63 invalid cycles (R8); on every subcarrier, turns that change on X and on Y in back-to-back frames, in frames with 61 to 66 invalid cycles, and after traffic stops of 100 to 200 cycles |
 | `ring` | 2585 | reads of every register, unmapped addresses, messages for other nodes and responses passing in their slot, back-to-back writes with masked fields and read-only targets, reserved bits, counter reads after the traffic stops, counter clear, configuration written while idle |
 
@@ -39,9 +39,34 @@ pilots, 32 and -33 must still read as outer points and 31 and -32 as pilot
 errors, which the counters show. The inputs are computed from the phasor that
 the model holds for the cycle, so the derotated values are exact.
 
-The review asked for a subcarrier to stay disabled for 200 pilots. The
-`column_enable` run uses 48 to keep the committed vectors small, which still
-puts the far end at an unrelated point of its sequence.
+In 200 frames the channel phase of subcarrier 2 drifts by tens of degrees,
+which the reset carrier loop would take longer than an acquisition to pull
+in. The generator therefore puts that phase back within 6 degrees of its
+quadrant when the subcarrier comes back, and leaves the far end's sequence
+and quarter turn where they are.
+
+## Column clock check
+
+No port shows whether a disabled column's clock is stopped, because a column
+is reset when it is enabled again. `tb/cpr_column_clock_check.sv` binds a
+check to every clock gate cell (`ICGx1_ASAP7_75t_R`) and fails the run when
+a column's gated clock rises at the end of a cycle in which the
+specification has its gate closed, that is, when the subcarrier is disabled,
+no symbol tagged for it is in S1 to S3, and no column or core reset is under
+way. A column counts as closed only when this has held for two cycles, and
+never around a core reset. Every column must have its check bound and be
+closed somewhere in the run, which all columns are in every run while the
+first configuration is on its way. The cycles come from `NAME.gates.hex`,
+which the generator writes from the model.
+
+The check reaches inside the design, so it is not part of `cpr_tb` itself.
+`signoff/cpr.toml` runs it as an extra bench (`cpr_tb` with the check file)
+on `column_enable`, `phase_step`, `acquisition` and `core_reset`, which
+counts for the coverage and mutants checks. It finds the gates both in the
+RTL and in the flat netlist that sign-off's mutants build, where only cell
+instances keep their names, and the mutants check shows it failing on the
+gate enable mutants of the draw, which change no output. At a release only
+`cpr_tb` counts.
 
 ## Slip-corrector cases
 
@@ -69,6 +94,7 @@ pilots, and the replay then checks the pilots of the run itself.
 | `NAME.ring.hex` | ring cycle | checked bits, expected `ring_out_data`, `ring_in_data`, flags |
 | `NAME.info` | setting | cycle counts and the measurement windows of the figures |
 | `phase_step.reference.hex` | core cycle | `sym_out_data` with the carrier loop frozen from the step symbol on |
+| `NAME.gates.hex` | change | first core cycle (24 bits), columns whose clock gate is closed from then on (8 bits) |
 
 The expected flags are, from bit 0: `sym_out_valid`, `sym_out_pilot`,
 `tcorr_valid`, `fec_out_valid`, and the enables that check the symbol
