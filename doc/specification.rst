@@ -441,22 +441,26 @@ declared in the RTL with outputs tied low.
 Size
 ----
 
-The first synthesis of the full-size RTL (eight subcarriers) gave 84,790
-cells. Rewriting the detector's decision products as one carry-save sum of
-sign-inverted y and 2y terms brought it to 80,038 cells. Taking out the
-registers that synthesis merged (see the slip corrector's single history
-above) gave the netlist that is hardened now: 82,002 cells, 6,683 of them
-flops, with 10,509 um2 of standard cells when every flop is counted as its
-scan twin (run ``synth-3`` in ``runs/``). That is more than twice the plan's
-estimate of 36,600 cells, and the derotators (16 lanes of four 8 x 7
-products) and the detectors hold most of it.
+The planned size of the level is the measured one: 82,002 cells after
+synthesis, 6,683 of them flops, with 10,509 um2 of standard cells when every
+flop is counted as its scan twin (run ``synth-3`` in ``runs/``), and 80,514
+cells after detailed placement (run ``place-4``). The derotators (16 lanes of
+four 8 x 7 products) and the detectors hold most of it.
+
+The plan first estimated 36,600 synthesized and about 50,000 placed cells.
+The first synthesis of the full-size RTL gave 84,790 cells, and rewriting the
+detector's decision products as one carry-save sum of sign-inverted y and 2y
+terms brought it to 80,038 (``synth-2``). Taking out the registers that
+synthesis merged (see the slip corrector's single history above) gave the
+netlist that is hardened now. The detectors came out 2,448 cells larger in
+that run, which is the spread of the mapper's speed script on the same sums,
+not the RTL change (``runs/synth.rst``).
 
 The number of subcarriers stays at 8 (``NUM_SUBCARRIERS`` in
-``rtl/cpr_pkg.sv``). Six or seven would come nearer the planned cell count,
-but the block must carry 16 symbols per cycle, which takes all eight. A
-synthesis with the kit's full-adder map gave 13% fewer cells, but its ripple
-adders miss the period in the carrier-loop and derotator stages, so the flow
-keeps the Kogge-Stone adders.
+``rtl/cpr_pkg.sv``), because the block must carry 16 symbols per cycle, which
+takes all eight. A synthesis with the kit's full-adder map gave 13% fewer
+cells, but its ripple adders miss the period in the carrier-loop and
+derotator stages, so the flow keeps the Kogge-Stone adders.
 
 Floorplan
 ---------

@@ -228,6 +228,17 @@ every flop counted as its scan twin, macros aside, unless marked.
      - 0 (deck)
      - 10,913
 
+   * - ``signoff-3``
+     - 5f38dd4
+     - ``make signoff`` on a fresh clone of 637ca10, PASS, 1 h 54 min
+     - 85,251
+     - +0.43
+     - 0
+     - +0.83 (FF)
+     - 0
+     - 0 (deck)
+     - 10,913
+
 Records: ``synth.rst`` (size, the subcarrier count, merged registers),
 ``place.rst`` (floorplan, placement and slack), ``cts.rst`` (a first clock
 tree, global route and detailed route), ``signoff.rst`` (the whole sign-off

@@ -188,3 +188,87 @@ final netlist (6,683 flops, 1,456 shift cycles, no error), and the
 four-state run found no unknown control output in 360 cycles after reset.
 Not run on this database: the hold ECO (``runs/eco.rst``), the leakage
 recovery and its Vt mix, and a gate-level simulation with delays.
+
+Third whole run: the pass repeated from a clean clone
+-----------------------------------------------------
+
+``signoff-3`` ran ``make signoff FLOW_CORES=8`` on a fresh clone of 637ca10
+(the frozen RTL and flow, with the outline goal copied into the locked
+limits) in an empty build folder, timed by ``/usr/bin/time``. It ended in
+SIGNOFF PASS with the record check passing (17 figures within 2% of
+``runs/signoff.csv``), and every one of our own checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+   * - synthesis (``1_2_yosys``, one thread)
+     - 4 min 51 s
+   * - floorplan, macros, taps, grid
+     - 2 min 34 s
+   * - placement (global, resize, detailed)
+     - 12 min 29 s
+   * - clock tree and its repair
+     - 5 min 51 s
+   * - global route and its repair
+     - 13 min 31 s
+   * - detailed route (25.3 GB peak)
+     - 48 min 35 s
+   * - fill, final report, GDS
+     - 7 min 10 s
+   * - ``signoff run signoff/cpr.toml``
+     - 16 min 47 s
+   * - scan shift, four-state run, Vt mix, floorplan, M6 checks
+     - 1 min 45 s
+   * - total
+     - 1 h 54 min 17 s
+
+The figures equal those of ``signoff-2`` to the last digit that sign-off
+reports (for example 0.000426 ns of setup slack and 361,237.488 um of wire),
+so the flow repeats exactly at a fixed thread count. The same database gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+   * - func
+     - SS
+     - +0.43
+     - 0
+     - +8.19
+   * - func
+     - TT
+     - +220.83
+     - 0
+     - +5.62
+   * - func
+     - FF
+     - +256.55
+     - 0
+     - +0.83
+   * - shift
+     - SS
+     - +4,684.79
+     - 0
+     - +8.19
+   * - shift
+     - TT
+     - +4,750.04
+     - 0
+     - +5.62
+   * - shift
+     - FF
+     - +4,787.56
+     - 0
+     - +0.83
+
+The clone had no locked limits beside it, so the lock check was not
+applicable there. In the project's own checkout the lock check compares the
+copy of the limits, which now holds the die-area goal of 24,435 um2 (the run
+measured 24,434.2 um2 and the goal passed). Power was 141.3 mW at TT on the
+workload, 1.309 mW of it leakage.
