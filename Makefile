@@ -10,6 +10,7 @@ CONFIG = signoff/cpr.toml
 all: bench
 
 include flow.mk
+include eco/eco.mk
 
 # Reference model and bench vectors
 vectors:
@@ -51,6 +52,7 @@ vt-mix-stages: netlists
 
 vt-mix-test:
 	! $(PYTHON) scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v
+	! $(PYTHON) scripts/vt_mix.py tests/cases/vt_mix_rvt_light.v --min-rvt 30
 
 # Scan shift through every chain of the stitched netlist, and on a copy with
 # three broken chains, which must fail on exactly those three
@@ -87,11 +89,16 @@ macro-row-test:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# The level from the RTL to GDS, the whole sign-off run, and our own checks on
-# the final database. Every step runs; the target fails if any of them fails.
+# The level from the RTL to GDS, the whole sign-off run and our own checks on
+# the final database, then the leakage-recovery ECO, its views, its sign-off
+# run and checks, and the reports of both databases. The target fails if any
+# step fails.
 SIGNOFF_ARGS ?=
 signoff: final
-	$(MAKE) signoff-checks
+	status=0; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) leakage views signoff-eco-checks eco-reports || status=1; \
+	exit $$status
 
 signoff-checks:
 	status=0; \

@@ -104,3 +104,81 @@ check-floorplan:
 check-floorplan-test:
 	python3 scripts/check_floorplan.py --dump tests/cases/floorplan_good.json
 	! python3 scripts/check_floorplan.py --dump tests/cases/floorplan_pin_wrong_edge.json
+
+# Hand-off views of one routed, filled database: GDS, abstract, timing models,
+# netlists, parasitics and resolved constraints. Each openroad session loads
+# what its view needs, and the timing models one corner each.
+VIEWS_DB ?= $(FLOW_WORK)/results/asap7/cpr/leakage/6_final.odb
+VIEWS_DIR ?= build/views
+VIEWS_THREADS ?= 2
+VIEWS_OUT = $(abspath $(VIEWS_DIR))
+VIEWS_GDS = $(dir $(VIEWS_DB))6_final.gds
+VIEWS_SOURCE = $(notdir $(patsubst %/,%,$(dir $(VIEWS_DB))))/$(notdir $(VIEWS_DB))
+VIEWS_NAME = vreden_cpr
+VIEWS_CORNERS = ss tt ff
+VIEWS_MODES = func shift
+VIEWS_LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+VIEWS_LOGS = $(VIEWS_OUT)/logs
+
+VIEWS_RUN = $(ORFS) WORK_HOME=$(VIEWS_OUT)/work NUM_CORES=$(VIEWS_THREADS) \
+	CPR_VIEWS_DB=$(abspath $(VIEWS_DB)) CPR_VIEWS_DIR=$(VIEWS_OUT) CPR_VIEWS_SOURCE=$(VIEWS_SOURCE) \
+	run RUN_SCRIPT=$(CURDIR)/flow/tcl
+
+# One openroad session, its output in VIEWS_LOGS
+define views_session
+	mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_RUN)/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3) > $(VIEWS_LOGS)/$(2).log 2>&1 || \
+		{ tail -20 $(VIEWS_LOGS)/$(2).log; exit 1; }
+endef
+
+VIEWS_LAYOUT = $(addprefix $(VIEWS_OUT)/$(VIEWS_NAME),.lef .v _lvs.v) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/spef/$(VIEWS_NAME)_$(corner).spef)
+VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(VIEWS_NAME)_$(corner).lib)
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/$(VIEWS_NAME)_$(mode).sdc)
+VIEWS_READBACK = $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/work/$(mode)_slack_readback.txt)
+
+.PHONY: views views-check views-check-test views-commit
+
+views: views-check
+
+# The views follow the database's content, not its date, so that pointing
+# VIEWS_DB at another database rebuilds them.
+$(VIEWS_OUT)/source.sha256: FORCE
+	test -s $(VIEWS_DB) || { echo "views: $(VIEWS_DB) is missing"; exit 1; }
+	test -s $(VIEWS_GDS) || { echo "views: $(VIEWS_GDS) is missing"; exit 1; }
+	mkdir -p $(VIEWS_OUT)
+	sha256sum $(abspath $(VIEWS_DB)) $(abspath $(VIEWS_GDS)) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+$(VIEWS_OUT)/$(VIEWS_NAME).gds: $(VIEWS_OUT)/source.sha256
+	cp $(VIEWS_GDS) $@
+
+$(VIEWS_LAYOUT) &: $(VIEWS_OUT)/source.sha256 flow/tcl/views_layout.tcl flow/tcl/views.tcl
+	$(call views_session,views_layout,layout)
+
+$(VIEWS_OUT)/$(VIEWS_NAME)_%.lib: $(VIEWS_OUT)/spef/$(VIEWS_NAME)_%.spef flow/tcl/views_liberty.tcl \
+		flow/tcl/views.tcl flow/constraints/func.sdc
+	$(call views_session,views_liberty,liberty_$*,CPR_VIEWS_CORNER=$*)
+
+$(VIEWS_OUT)/$(VIEWS_NAME)_%.sdc: $(VIEWS_LAYOUT) flow/tcl/views_sdc.tcl flow/tcl/views.tcl \
+		flow/constraints/%.sdc
+	$(call views_session,views_sdc,sdc_$*,CPR_VIEWS_MODE=$*)
+
+$(VIEWS_OUT)/work/%_slack_readback.txt: $(VIEWS_OUT)/$(VIEWS_NAME)_%.sdc flow/tcl/views_readback.tcl
+	$(call views_session,views_readback,readback_$*,CPR_VIEWS_MODE=$*)
+
+# Read every view back, then compare them with the layout and each other
+views-check: $(VIEWS_OUT)/$(VIEWS_NAME).gds $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_SDC) $(VIEWS_READBACK)
+	$(call views_session,views_models,models)
+	$(PYTHON) scripts/check_views.py --dir $(VIEWS_OUT) --source-gds $(VIEWS_GDS) --layer-map $(VIEWS_LAYER_MAP)
+
+# The check must fail on damaged copies of the views
+views-check-test:
+	scripts/check_views_fault.sh $(VIEWS_OUT) $(VIEWS_GDS) $(VIEWS_LAYER_MAP)
+
+# Abstract and timing models into views/, to be committed
+views-commit: views-check
+	mkdir -p views
+	cp $(VIEWS_OUT)/$(VIEWS_NAME).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(VIEWS_NAME)_$(corner).lib) views/
