@@ -97,7 +97,8 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) leakage views signoff-eco-checks eco-reports || status=1; \
+	$(MAKE) leakage views signoff-eco-checks || status=1; \
+	$(MAKE) -j4 eco-reports || status=1; \
 	exit $$status
 
 signoff-checks:

@@ -57,23 +57,24 @@ record-eco:
 	$(SIGNOFF) run $(LEAKAGE_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) --record
 
 # Timing of both databases per mode and corner, and power at TT, each in a
-# session of its own with the flow's extracted parasitics
+# session of its own with the flow's extracted parasitics (make -j4 runs four
+# side by side)
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/cpr/eco-reports
-ECO_REPORT_SESSIONS = $(foreach variant,base leakage,$(foreach mode,func shift,$(foreach corner,ss tt ff,$(variant)/$(mode)/$(corner))))
+ECO_REPORT_FILES = $(foreach variant,base leakage,$(foreach mode,func shift,$(foreach corner,ss tt ff,\
+	$(ECO_REPORTS)/$(variant)_$(mode)_$(corner).rpt)))
 
 .PHONY: eco-reports
-eco-reports:
-	mkdir -p $(ECO_REPORTS)
-	echo $(ECO_REPORT_SESSIONS) | tr ' ' '\n' | xargs -P 4 -I{} sh -c ' \
-		session={}; variant=$${session%%/*}; rest=$${session#*/}; mode=$${rest%%/*}; corner=$${rest#*/}; \
-		$(ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/eco/report.tcl \
-			RUN_LOG_NAME_STEM=cpr_report_$${mode}_$${corner} \
-			CPR_REPORT_DB=$(FLOW_WORK)/results/asap7/cpr/$$variant/6_final.odb \
-			CPR_REPORT_SPEF=$(FLOW_WORK)/results/asap7/cpr/$$variant/6_final.spef \
-			CPR_REPORT_NAME=$$variant CPR_REPORT_MODE=$$mode CPR_REPORT_CORNER=$$corner \
-			> $(ECO_REPORTS)/$${variant}_$${mode}_$${corner}.rpt 2>&1 || \
-			{ echo "eco-reports: $$session failed"; exit 255; }'
-	grep -h "^cpr report" $(ECO_REPORTS)/*.rpt | sort > $(ECO_REPORTS)/summary.txt
+eco-reports: $(ECO_REPORT_FILES)
+	grep -h "^cpr report" $(ECO_REPORT_FILES) | sort > $(ECO_REPORTS)/summary.txt
 	cat $(ECO_REPORTS)/summary.txt
 	test $$(grep -c "setup .* hold" $(ECO_REPORTS)/summary.txt) -eq 12
 	test $$(grep -c "power total" $(ECO_REPORTS)/summary.txt) -eq 2
+
+$(ECO_REPORTS)/%.rpt: FORCE
+	mkdir -p $(ECO_REPORTS)
+	$(ORFS) FLOW_VARIANT=$(word 1,$(subst _, ,$*)) run RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=cpr_report_$* \
+		CPR_REPORT_DB=$(FLOW_WORK)/results/asap7/cpr/$(word 1,$(subst _, ,$*))/6_final.odb \
+		CPR_REPORT_SPEF=$(FLOW_WORK)/results/asap7/cpr/$(word 1,$(subst _, ,$*))/6_final.spef \
+		CPR_REPORT_NAME=$(word 1,$(subst _, ,$*)) CPR_REPORT_MODE=$(word 2,$(subst _, ,$*)) \
+		CPR_REPORT_CORNER=$(word 3,$(subst _, ,$*)) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
