@@ -33,6 +33,7 @@ leakage:
 		test -s $(LEAKAGE_RESULTS)/6_final.gds && \
 		mv $(LEAKAGE_RESULTS)/inputs.sha256.new $(LEAKAGE_RESULTS)/inputs.sha256; \
 	fi
+	cp $(FLOW_RESULTS)/scan_chains.txt $(LEAKAGE_RESULTS)/scan_chains.txt
 
 # Sign-off of the ECO level and our own checks on its database
 LEAKAGE_CONFIG = signoff/cpr_eco.toml

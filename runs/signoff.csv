@@ -14,3 +14,18 @@ cpr,setup_slack_ns,0.000426
 cpr,synth_cells,82002
 cpr,timed_endpoints,30170
 cpr,wire_length_um,361237
+cpr_eco,bench_carrier_loop_cycles,11
+cpr_eco,bench_symbols_per_cycle,16
+cpr_eco,cell_area_um2,10912.6
+cpr_eco,core_area_um2,23025.7
+cpr_eco,die_area_um2,24434.2
+cpr_eco,excepted_endpoints,6560
+cpr_eco,exceptions,20
+cpr_eco,hold_slack_ns,0.000825
+cpr_eco,max_delays_ns,14.8889
+cpr_eco,period_ns,0.888889
+cpr_eco,power_mw,139.098
+cpr_eco,setup_slack_ns,0.001885
+cpr_eco,synth_cells,82002
+cpr_eco,timed_endpoints,30170
+cpr_eco,wire_length_um,361237
