@@ -51,13 +51,14 @@ final: $(FLOW_RESULTS)/1_synth.sdc
 	test -s $(FLOW_RESULTS)/6_final.gds
 
 # Hold ECO on the routed design, written as the variant eco. Not part of
-# final: its incremental detailed route has not yet ended clean (runs/eco.rst).
+# final: the signed database is route-2 as built (runs/eco.rst).
 
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cpr/eco
 ECO_HOLD_MARGIN = 8
 eco:
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		CPR_ECO_SOURCE=$(FLOW_RESULTS)/5_route.odb CPR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+		CPR_ECO_SOURCE=$(FLOW_RESULTS)/5_route.odb CPR_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		CPR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds

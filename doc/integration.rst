@@ -7,9 +7,9 @@ instantiates it once. Sign-off times the block flat at SS, TT and FF in two
 modes, functional (``func``) and scan shift (``shift``). These notes give
 what the chip needs from the block and what it must provide in return.
 
-Figures marked ``signoff-2`` come from that run on the ``route-2`` database
-(``runs/signoff.rst``). The views are built from the leakage-recovery ECO's
-database, so those figures will be renewed from its own sign-off run.
+Figures marked ``release-eco-1`` come from the release run of the
+leakage-recovery ECO's database (``runs/signoff.rst``), the database that
+the views are built from.
 
 Views
 -----
@@ -258,16 +258,17 @@ chip's grid must bring the supply to the M9 straps within the rest.
      - run
    * - drop on ``VDD``
      - 2.68% (18.8 mV, at register file 0)
-     - ``signoff-2``
+     - ``release-eco-1``
    * - drop on ``VSS``
      - 2.64% (18.5 mV, at register file 2)
-     - ``signoff-2``
+     - ``release-eco-1``
    * - left to the chip on ``VDD`` and ``VSS``
      - 0.32% and 0.36%
-     - ``signoff-2``
+     - ``release-eco-1``
    * - power at TT
-     - 141.3 mW, 87.7 mW of it the register files' Liberty and budget
-     - ``signoff-2``
+     - 139.1 mW, 87.7 mW of it the register files' Liberty and budget, 1.08 mW
+       leakage
+     - ``release-eco-1``
 
 Timing model
 ------------
@@ -288,14 +289,14 @@ The model leaves out the following, and the chip must allow for them:
   level. The block's sign-off used 5% on cells and wires and 10% on the
   register files.
 - ``scan_en`` and ``test_mode``, which have no arcs because ``func`` holds
-  them, and the ``shift`` mode as a whole. ``signoff-2`` left at least
+  them, and the ``shift`` mode as a whole. ``release-eco-1`` left at least
   4,684.8 ps of setup slack in ``shift``.
 - Hold on the reset ports, which is a false path.
 - The ring-to-core crossings. They lie inside the block, pass through
   synchronizers and are bounded by the block's own constraints, so they are
   not timed as paths and do not appear in the model.
-- Every path inside the block, which sign-off timed flat. ``signoff-2`` had
-  +0.43 ps of setup slack at SS and +0.83 ps of hold slack at FF in ``func``.
+- Every path inside the block, which sign-off timed flat. ``release-eco-1`` had
+  +1.89 ps of setup slack at SS and +0.83 ps of hold slack at FF in ``func``.
 
 Estimates
 ---------
@@ -306,7 +307,7 @@ are therefore estimates:
 
 - Setup and hold of the paths into and out of the register files at SS and
   FF.
-- The register files' share of the power, 87.7 mW at ``signoff-2`` from
+- The register files' share of the power, 87.7 mW at ``release-eco-1`` from
   their Liberty and a budget of 5 mW each, and with it the IR drop above.
 - The load of the register files' clock pins on the clock tree, and through
   it the insertion delay and clock-to-output of the SS and FF models.

@@ -239,10 +239,110 @@ every flop counted as its scan twin, macros aside, unless marked.
      - 0 (deck)
      - 10,913
 
+   * - ``eco-4``
+     - 5f38dd4
+     - hold ECO with the routing-state census, stopped (memory)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 766,973 at 30% of the die
+     - 
+
+   * - ``eco-5``
+     - 5f38dd4
+     - ``eco-4``'s database before the route, guides of untouched nets removed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 766,972 at 30%
+     - 
+
+   * - ``eco-6``
+     - 5f38dd4
+     - detailed route of the signed database, no edit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25 at 30%
+     - 
+
+   * - ``eco-7``
+     - 5f38dd4
+     - detailed route of the signed database after OpenRCX extraction, no edit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 769,590 at 30%
+     - 
+
+   * - ``leakage-1``
+     - 5f38dd4
+     - leakage-recovery ECO on ``signoff-3``, 26,605 cells swapped
+     - 85,251
+     - +1.89 (ECO session)
+     - 0
+     - +0.83 (FF)
+     - 
+     - 
+     - 
+
+   * - ``signoff-eco-1``
+     - 5f38dd4
+     - whole sign-off of ``cpr_eco``, PASS, recorded
+     - 85,251
+     - +1.89
+     - 0
+     - +0.83 (FF)
+     - 0
+     - 0 (deck)
+     - 10,913
+
+   * - ``release-1``
+     - 5f38dd4
+     - ``signoff run signoff/cpr.toml --release`` on ``signoff-3``, PASS
+     - 85,251
+     - +0.43
+     - 0
+     - +0.83 (FF)
+     - 0
+     - 0 (deck)
+     - 10,913
+
+   * - ``release-eco-1``
+     - 5f38dd4
+     - ``signoff run signoff/cpr_eco.toml --release``, RELEASE_ECO_VERDICT
+     - 85,251
+     - +1.89
+     - 0
+     - +0.83 (FF)
+     - 0
+     - 0 (deck)
+     - 10,913
+
+   * - ``ci-3``
+     - 75b67e6
+     - ``.ci/run`` on a clean clone, two groups side by side: 12 steps passed, 22 min 14 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Records: ``synth.rst`` (size, the subcarrier count, merged registers),
 ``place.rst`` (floorplan, placement and slack), ``cts.rst`` (a first clock
 tree, global route and detailed route), ``signoff.rst`` (the whole sign-off
 runs, the review runs and the Vt mix of each database) and ``eco.rst`` (the
-hold ECO trials). From ``signoff-1`` on, WNS, TNS and hold are sign-off's own,
+hold ECO trials, the cause of their router failure, and the leakage
+recovery). From ``signoff-1`` on, WNS, TNS and hold are sign-off's own,
 worst over the corners, with parasitics extracted from the routed layout.
 ``runs/layout.png`` is ``route-2`` after fill.

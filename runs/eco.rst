@@ -1,5 +1,8 @@
+ECO runs
+========
+
 Hold ECO trials
-===============
+---------------
 
 ``flow/tcl/eco.tcl`` (``make eco``) extracts the routed wires, repairs hold
 at both corners against them with an 8 ps margin, legalizes, and reroutes
@@ -59,3 +62,207 @@ Sign-off's own timing of ``route-2`` without the ECO (``signoff run
 hold item in both modes at SS, TT and FF, so the routed database is signed
 as it stands and the ECO stays a separate target until its route ends
 clean.
+
+Why the hold ECO's detailed route broke down
+--------------------------------------------
+
+``eco-4`` to ``eco-8`` looked for the cause on the database of ``signoff-3``
+(the same layout as ``route-2``). ``eco.tcl`` now writes a census of the
+routing state before and after each step (nets with wires, nets with the
+global router's guides, supply pins without a net), and the tests that
+followed each changed one thing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was routed
+     - first pass at 30% of the die
+   * - ``eco-4``
+     - the hold ECO, with the global router recording the edits from before
+       the repair and the new cells joined to the rails before the route
+     - 766,973 violations, then the run ran out of memory
+   * - ``eco-5``
+     - ``eco-4``'s database just before the route, in a fresh session, with
+       the guides of every net that keeps its wires taken off
+     - 766,972
+   * - ``eco-6``
+     - the signed routed database with no edit at all (fill removed)
+     - 25
+   * - ``eco-7``
+     - the signed routed database, extracted with OpenRCX as the ECO does
+       for its timing, with no edit
+     - 769,590
+
+The census of ``eco-4`` ruled out the first suspects:
+
+::
+
+   ECO as read: 85990 nets with wires, 85990 with guides, 0 wired without guides
+   ECO after the repair: 7924 supply pins without a net
+   ECO after global_connect: 0 supply pins without a net
+   ECO before detailed route: 85485 nets with wires, 86041 with guides, 0 wired without guides
+
+The routed database keeps the guides of every net, and the flow's later
+repair cells had no supply net until ``global_connect``, but joining them to
+the rails and reordering the incremental global route left the count where
+it was. A comparison of the databases before and after the repair found 51
+new cells and 261 moved ones (133 of them flipped), and every net on them had
+lost its wire for rerouting, so no stale wire was left on a changed pin.
+Taking the guides off the untouched nets (``eco-5``) cut the router's track
+assignment from 553,431 wire pieces to 2,893, but not the violations. The
+flow's own detailed-route arguments differ from the ECO's only in the
+report options.
+
+The two runs without edits settle it. Read as it is, the signed database
+gives 25 violations in the router's first pass, and after OpenRCX has
+extracted it in the same session it gives 769,590. The ECO extracted the
+wires for its hold timing before routing, and the extraction leaves the
+routed wires in a form that the router reads as violations everywhere in
+the first batch of regions. The crash of ``eco-3`` on ``ring_out_data[26]``,
+a net that the ECO never touched, fits a wire that the router could no
+longer follow.
+
+The fix takes the parasitics for the ECO's timing from the final report's
+SPEF of the same wires (``6_final.spef``), extracts only after the route and
+after the database is written, and keeps the guides of the changed nets
+alone, so that the router works only on them. The repaired stage has not
+been run to the end: each of these tests needs 25 to 30 GB at 30% of the
+die, two of them were stopped by the machine's memory limit while a
+sign-off run was going, and the session's remaining time went to the
+leakage ECO and the release runs. ``make eco`` with the fix is the next
+run, and the hold-repaired database is not adopted.
+
+Leakage recovery
+----------------
+
+``leakage-1`` is ``make leakage`` on the signed database of ``signoff-3``
+(``base/6_final.odb``). ``eco/leakage.tcl`` times that layout with the final
+report's parasitics in one session with the slow and fast corners, the flow's
+constraints (the functional SDC with the test ports left free, so that the
+shift paths are timed too) and propagated clocks. Clock-tree cells, clock
+gates and flops keep their flavour, which leaves 32,513 candidate cells. In
+ten passes, with thresholds from 200 ps down to 5 ps of slack, each candidate
+above the threshold moves up one flavour (SLVT to LVT, LVT to RVT). After
+each pass the script lists every endpoint under the guard band and gives
+back swaps until no endpoint is lower than the guard band or than it was
+before the pass, and no slew or capacitance limit is broken. It gives back
+half of the swaps on the endpoint's worst path in each group, the other
+loads of the path's nets and, if those hold none, the drivers of the path
+cells' other inputs, because the timer carries the worst slew of any input
+to a cell's output.
+
+The guard band is 2 ps for setup and 2 ps for hold. The ECO session times
+the signed database at +0.426 ps of setup slack (SS) and +0.825 ps of hold
+slack (FF) to the last digit that sign-off reports, so the measured
+difference from sign-off is under 0.001 ps there. Its log:
+
+::
+
+   leakage: 32513 candidates, 640 on clock nets and 6683 sequential left alone
+   leakage: start setup 0.43 ps, hold 0.83 ps, 0 slew and capacitance violations, leakage 421320.2 nW
+   leakage: threshold 200 ps, 5334 proposed, 5334 kept after 0 rounds, setup 0.43 ps, hold 0.83 ps, leakage 364224.8
+   leakage: threshold 120 ps, 11266 proposed, 11134 kept after 1 rounds, setup 0.47 ps, hold 0.83 ps, leakage 276209.0
+   leakage: threshold 80 ps, 14780 proposed, 13761 kept after 4 rounds, setup 0.66 ps, hold 0.83 ps, leakage 147197.2
+   leakage: threshold 50 ps, 9275 proposed, 6646 kept after 9 rounds, setup 0.92 ps, hold 0.83 ps, leakage 91383.9
+   leakage: threshold 35 ps, 4115 proposed, 2279 kept after 9 rounds, setup 1.07 ps, hold 0.83 ps, leakage 81811.9
+   leakage: threshold 25 ps, 2922 proposed, 1192 kept after 11 rounds, setup 1.70 ps, hold 0.83 ps, leakage 77363.6
+   leakage: threshold 18 ps, 2909 proposed, 722 kept after 13 rounds, setup 1.83 ps, hold 0.83 ps, leakage 74512.8
+   leakage: threshold 8 ps, 4560 proposed, 145 kept after 17 rounds, setup 1.89 ps, hold 0.83 ps, leakage 71357.5
+   leakage: threshold 5 ps, 5956 proposed, 29 kept after 21 rounds, setup 1.89 ps, hold 0.83 ps, leakage 71119.3
+   leakage: 26605 cells swapped, setup 1.89 ps, hold 0.83 ps, leakage 71119.3 of 421320.2 (83.1% saved)
+
+The leakage in this log is the mean over each cell's states in the typical
+Liberty, for standard cells only. The setup slack rose because swapped loads
+present less input capacitance on the worst path's nets. The stage took 20
+minutes on 8 threads, writing the database, the final report and the GDS
+included. A first version re-read the parasitics after every change, which
+is not needed (a swap keeps the nets' annotation) and grew the session past
+28 GB, so it was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - swap
+     - cells
+   * - SLVT to RVT
+     - 14,981
+   * - SLVT to LVT
+     - 6,709
+   * - LVT to RVT
+     - 4,915
+   * - total
+     - 26,605
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (all instances)
+     - cells swapped
+   * - derotators
+     - 12,547
+   * - detectors
+     - 5,697
+   * - loop engine
+     - 4,776
+   * - slip correctors
+     - 1,296
+   * - ring node
+     - 820
+   * - delay lines
+     - 361
+   * - marker line
+     - 239
+   * - FEC pass-through
+     - 97
+   * - other column and top-level cells
+     - 772
+
+Our own reports of both databases (``make -j4 eco-reports``, one OpenROAD
+session for each database, mode and corner, with the flow's extracted
+parasitics; TT power with the tool's default activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup before (ps)
+     - setup after (ps)
+     - hold before (ps)
+     - hold after (ps)
+   * - func, SS
+     - +0.43
+     - +1.89
+     - +8.19
+     - +8.19
+   * - func, TT
+     - +220.83
+     - +209.43
+     - +5.62
+     - +5.62
+   * - func, FF
+     - +256.55
+     - +250.05
+     - +0.83
+     - +0.83
+   * - shift, SS
+     - +4,684.79
+     - +4,684.79
+     - +11.94
+     - +23.23
+   * - shift, TT
+     - +4,750.04
+     - +4,750.04
+     - +8.08
+     - +14.04
+   * - shift, FF
+     - +4,787.56
+     - +4,787.56
+     - +2.99
+     - +3.83
+
+Both databases have no slew or capacitance violation at any corner and no
+negative slack. TT power in these reports fell from 319.26 to 303.38 mW and
+leakage from 1.292 to 1.082 mW. The reports' shift-mode hold differs from
+sign-off's, which reads +0.83 ps at FF in both modes. We have not looked into
+the difference; sign-off's figures are the ones that count.

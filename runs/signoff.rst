@@ -272,3 +272,76 @@ applicable there. In the project's own checkout the lock check compares the
 copy of the limits, which now holds the die-area goal of 24,435 um2 (the run
 measured 24,434.2 um2 and the goal passed). Power was 141.3 mW at TT on the
 workload, 1.309 mW of it leakage.
+
+The leakage ECO level and the release runs
+------------------------------------------
+
+``signoff-eco-1`` ran ``make signoff-eco-checks SIGNOFF_ARGS=--record`` on
+the database of ``leakage-1`` (``runs/eco.rst``): the whole sign-off run of
+``signoff/cpr_eco.toml``, which wrote the ``cpr_eco`` rows of
+``runs/signoff.csv``, then the scan shift on the ECO database and its Vt
+mix. It ended in SIGNOFF PASS (30 checks passed). The scan shift failed at
+first because the ECO's results folder had no chain list; the stage now
+copies it, and the shift then passed on all 17 chains. The Vt mix of the ECO
+netlist (``make vt-mix-leakage``, standard cells without taps and fill):
+
+::
+
+   vt_mix leakage build/flow/netlists/leakage_6_final.v
+     LVT     14638  17.17%
+     RVT     69070  81.02%
+     SLVT     1543   1.81%
+   vt_mix: PASS
+
+Then both levels were run with ``--release`` on commit 29fdaeb's sources:
+``release-1`` (``signoff/cpr.toml``, 29 checks passed) and
+``release-eco-1`` (``signoff/cpr_eco.toml``, 31 passed, record within 2% of
+the new rows). Both gave SIGNOFF PASS with nothing open. A release counts
+only the main bench, so mutants read 28 of 30 and 18 of 20 there. The
+deck again ran on 53 of the 264 windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cpr`` (``release-1``)
+     - ``cpr_eco`` (``release-eco-1``)
+   * - setup WNS, func SS / TT / FF (ps)
+     - +0.43 / +220.83 / +256.55
+     - +1.89 / +209.43 / +250.05
+   * - setup WNS, shift SS / TT / FF (ps)
+     - +4,684.79 / +4,750.04 / +4,787.56
+     - +4,684.79 / +4,750.04 / +4,787.56
+   * - hold WNS, func and shift, SS / TT / FF (ps)
+     - +8.19 / +5.62 / +0.83
+     - +8.19 / +5.62 / +0.83
+   * - TNS, every mode and corner
+     - 0
+     - 0
+   * - leakage at TT, workload
+     - 1.309 mW
+     - 1.083 mW
+   * - power at TT, workload
+     - 141.29 mW
+     - 139.10 mW
+   * - IR drop, VDD / VSS
+     - 2.68% / 2.64%
+     - 2.68% / 2.64%
+   * - port skew, clock slew at TT
+     - 17.6 ps, 42.4 ps
+     - 17.6 ps, 42.4 ps
+   * - Vt mix, LVT / RVT / SLVT
+     - 15.0 / 57.7 / 27.3%
+     - 17.2 / 81.0 / 1.8%
+   * - ``[frozen]`` against ``base/6_final.odb``
+     -
+     - 0 cells added, removed or moved, 26,605 resized, 0 nets rerouted;
+       ports, logic, placement, clock tree, pins, pin order, outline and
+       M1 to M9 with their vias unchanged
+   * - DRC, LVS, routing, antennas
+     - clean (the kit has no antenna rules)
+     - clean
+
+The guard band of the leakage ECO was 2 ps. Sign-off read the ECO database's
+worst setup at +1.885 ps and hold at +0.825 ps, the ECO session's own
+figures (+1.89 and +0.83 ps) to the digits that the session prints.

@@ -1,9 +1,9 @@
 # Hold ECO on the routed database, timed on its extracted wires
 #
 # The flow repairs hold on global-route estimates, and the fast corner then
-# loses a few picoseconds on short routed paths. We extract the routed
-# wires, repair hold against them with a margin, and route only what the
-# repair touched.
+# loses a few picoseconds on short routed paths. We time the routed wires,
+# repair hold against them with a margin, and route only what the repair
+# touched.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CPR_ECO_SOURCE)
@@ -27,20 +27,49 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# The extractor reads cut resistance from the technology, which has none:
-# give it the platform's values (setRC.tcl, ohms a cut)
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
+# Parasitics from the final report's extraction of the same wires. The
+# extractor must not run in this session before the detailed route: it
+# leaves the routed wires in a form that the router reads as hundreds of
+# thousands of violations, with no edit at all (runs/eco.rst).
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
+  read_spef -corner $corner $::env(CPR_ECO_SPEF)
 }
 
 puts "cpr eco: before"
 cpr::report_corners
+
+# Routing state: nets with wires, and with the global router's guides
+proc cpr::route_census {label} {
+  set wired 0
+  set guided 0
+  set wired_unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    set has_wire [expr {[$net getWire] ne "NULL"}]
+    set has_guide [expr {[llength [$net getGuides]] > 0}]
+    incr wired $has_wire
+    incr guided $has_guide
+    if {$has_wire && !$has_guide} {
+      lappend wired_unguided [$net getName]
+    }
+  }
+  utl::info FLW 941 "ECO $label: $wired nets with wires, $guided with guides, [llength $wired_unguided] wired without guides [lrange $wired_unguided 0 4]"
+}
+
+proc cpr::supply_census {label} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  utl::info FLW 942 "ECO $label: $open supply pins without a net"
+}
+
+cpr::route_census "as read"
+utl::info FLW 943 "ECO: global router has routes: [grt::have_routes]"
 
 # Cells and places before the repair
 set block [ord::get_db_block]
@@ -48,6 +77,13 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
+
+# The global router records every edit from here on, so that it routes the
+# new and changed nets and keeps the guides of the others
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -start_incremental
 
 remove_fillers
 repair_timing -hold -hold_margin $::env(CPR_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
@@ -66,21 +102,41 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 940 "ECO: [dict size $touched] nets to reroute"
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-} else {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-global_route -start_incremental
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+
+# New cells reach the rails before the router sees them
+cpr::supply_census "after the repair"
+global_connect
+cpr::supply_census "after global_connect"
+
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# The routed database keeps the global router's guides, and the detailed
+# router assigns tracks to every net that has guides (553,000 wire pieces
+# against 2,900 for the changed nets alone). Only the nets we changed keep
+# theirs, and the others' wires stand as they are.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+  }
+}
+cpr::route_census "before detailed route"
+
+# The flow's own detailed-route arguments
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
+cpr::route_census "after detailed route"
 
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Timing on the new wires
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
 foreach corner $::env(CORNERS) {
@@ -88,6 +144,3 @@ foreach corner $::env(CORNERS) {
 }
 puts "cpr eco: after"
 cpr::report_corners
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
