@@ -318,7 +318,7 @@ every flop counted as its scan twin, macros aside, unless marked.
 
    * - ``release-eco-1``
      - 5f38dd4
-     - ``signoff run signoff/cpr_eco.toml --release``, RELEASE_ECO_VERDICT
+     - ``signoff run signoff/cpr_eco.toml --release``, PASS
      - 85,251
      - +1.89
      - 0
