@@ -242,46 +242,57 @@ every flop counted as its scan twin, macros aside, unless marked.
    * - ``eco-4``
      - 5f38dd4
      - hold ECO with the routing-state census, stopped (memory)
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 766,973 at 30% of the die
-     - 
+     -
 
    * - ``eco-5``
      - 5f38dd4
      - ``eco-4``'s database before the route, guides of untouched nets removed
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 766,972 at 30%
-     - 
+     -
 
    * - ``eco-6``
      - 5f38dd4
      - detailed route of the signed database, no edit
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 25 at 30%
-     - 
+     -
 
    * - ``eco-7``
      - 5f38dd4
      - detailed route of the signed database after OpenRCX extraction, no edit
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 769,590 at 30%
-     - 
+     -
+
+   * - ``eco-9``
+     - 5f38dd4
+     - hold ECO with the fix on ``signoff-3``'s database, not finished
+     -
+     -
+     -
+     -
+     -
+     - 250 after the first pass, 66 after the fourth
+     -
 
    * - ``leakage-1``
      - 5f38dd4
@@ -290,9 +301,9 @@ every flop counted as its scan twin, macros aside, unless marked.
      - +1.89 (ECO session)
      - 0
      - +0.83 (FF)
-     - 
-     - 
-     - 
+     -
+     -
+     -
 
    * - ``signoff-eco-1``
      - 5f38dd4
@@ -330,13 +341,13 @@ every flop counted as its scan twin, macros aside, unless marked.
    * - ``ci-3``
      - 75b67e6
      - ``.ci/run`` on a clean clone, two groups side by side: 12 steps passed, 22 min 14 s
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``synth.rst`` (size, the subcarrier count, merged registers),
 ``place.rst`` (floorplan, placement and slack), ``cts.rst`` (a first clock

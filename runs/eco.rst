@@ -126,12 +126,33 @@ longer follow.
 The fix takes the parasitics for the ECO's timing from the final report's
 SPEF of the same wires (``6_final.spef``), extracts only after the route and
 after the database is written, and keeps the guides of the changed nets
-alone, so that the router works only on them. The repaired stage has not
-been run to the end: each of these tests needs 25 to 30 GB at 30% of the
-die, two of them were stopped by the machine's memory limit while a
-sign-off run was going, and the session's remaining time went to the
-leakage ECO and the release runs. ``make eco`` with the fix is the next
-run, and the hold-repaired database is not adopted.
+alone, so that the router works only on them.
+
+``eco-9`` is ``make eco FLOW_CORES=4`` with the fix, on ``signoff-3``'s
+database. The repair was the same as before (52 endpoints, 51 hold buffers,
+556 nets to reroute), and the router's passes went:
+
+::
+
+   Completing 30% with 92 violations.
+   [INFO DRT-0199]   Number of violations = 250.     (first pass)
+   [INFO DRT-0199]   Number of violations = 69.
+   [INFO DRT-0199]   Number of violations = 67.
+   [INFO DRT-0199]   Number of violations = 66.
+   [INFO DRT-0199]   Number of violations = 66.
+   [INFO DRT-0195] Start 5th stubborn tiles iteration.
+
+So the explosion is gone, but the route had not ended clean when this record
+was written: the stubborn-tiles pass was still running after 10 minutes with
+66 violations left, and the session ended before the router did. Without
+guides the router cannot move the wires of untouched nets, so a violation
+between a new wire and an old one can only be cleared by rerouting the old
+net too. The next step is to take the nets named in the remaining markers
+(``eco_route_drc.rpt``), destroy their wires, give them guides through the
+incremental global route and route again, then run sign-off's timing,
+routing and decks on the result. The stage is open, and the hold-repaired
+database is not adopted: the signed database stays ``route-2`` as built
+(``signoff-3``), and the leakage ECO was made on it.
 
 Leakage recovery
 ----------------
@@ -266,3 +287,19 @@ negative slack. TT power in these reports fell from 319.26 to 303.38 mW and
 leakage from 1.292 to 1.082 mW. The reports' shift-mode hold differs from
 sign-off's, which reads +0.83 ps at FF in both modes. We have not looked into
 the difference; sign-off's figures are the ones that count.
+
+The worst setup endpoints at SS in ``func`` (our report, ECO database)
+show where the leakage went: the swaps took the derotator, detector and loop
+paths down to the guard band.
+
+::
+
+   u_loop_engine/proportional9[11]$_SDFF_PP0_/D                       1.89 (MET)
+   u_column_gen[3].u_column/u_derotator_y/product_qc[13]$_DFF_P_/D    2.00 (MET)
+   u_column_gen[3].u_column/u_detector_y/phase_error[10]$_DFF_P_/D    2.00 (MET)
+   u_loop_engine/product_t7[15]$_DFF_P_/D                             2.01 (MET)
+
+The worst hold endpoint at FF is the same before and after, the scan input
+of a derotator product register (``u_column_gen[0].u_column/u_derotator_y/
+product_qc[13]``, +0.83 ps).
+Sign-off's figures for both databases are in ``signoff.rst``.

@@ -143,7 +143,11 @@ row. What is left:
   failed in its detailed route because the session extracted the routed
   wires with OpenRCX before routing, which alone gives the router 769,590
   violations (`runs/eco.rst`). The stage now takes its parasitics from the
-  final report's SPEF and routes only the changed nets; ECO_ROUTE_STATUS
+  final report's SPEF and routes only the changed nets. On `route-2` its
+  route fell from 250 violations after the first pass to 66, and had not
+  ended clean when the session ended (`eco-9`); the nets in the remaining
+  markers must be rerouted too. The stage stays open, and its database is
+  not adopted.
 - The leakage ECO leaves the clock tree, the clock gates and the 6,683 flops
   at their flavour (LVT for flops and tree). Swapping flops would move the
   tree's load and every hold check, which the slack-based swap cannot judge
