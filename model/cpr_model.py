@@ -12,6 +12,11 @@ SINE = [min(63, math.floor(64 * math.sin(i * math.pi / 128) + 0.5)) for i in ran
 
 REGISTER_RESET = {0x01: 0x0000, 0x02: 0x0012, 0x03: 0x0010, 0x04: 0x0010}
 
+# Release 1.1: radius classes of the input symbol (squared radius) that pick
+# the diagonal points for the acquisition detector
+RADIUS_INNER = 1344
+RADIUS_OUTER = 3520
+
 
 # arithmetic
 
@@ -59,6 +64,15 @@ def quarter_turn(r, i, q):
     if r == 2:
         return neg(i), neg(q)
     return q, neg(i)
+
+
+def diagonal(i, q):
+    r2 = i * i + q * q
+    return r2 < RADIUS_INNER or r2 >= RADIUS_OUTER
+
+
+def sign(y):
+    return 1 if y >= 0 else -1
 
 
 def weight(x, shift):
@@ -199,22 +213,26 @@ class SlipCorrector:
 # the core
 
 class Stage:
-    __slots__ = ("valid", "pilot", "tag", "n", "lanes")
+    __slots__ = ("valid", "pilot", "tag", "n", "lanes", "flags")
 
-    def __init__(self, valid=False, pilot=False, tag=0, n=-1, lanes=None):
+    def __init__(self, valid=False, pilot=False, tag=0, n=-1, lanes=None, flags=None):
         self.valid, self.pilot, self.tag, self.n, self.lanes = valid, pilot, tag, n, lanes
+        self.flags = flags if flags is not None else [False] * LANES
 
 
 ZERO_LANES = [(0, 0)] * LANES
-EMPTY_LOOP = (-1, [False] * SUBCARRIERS, [0] * SUBCARRIERS, [0] * SUBCARRIERS)
+EMPTY_LOOP = (-1, [False] * SUBCARRIERS, [0] * SUBCARRIERS, [0] * SUBCARRIERS, [False] * SUBCARRIERS)
 
 
 class Core:
     """Core clock domain. freeze_from stops every carrier-loop error update that
-    comes from a symbol presented in that input cycle or later."""
+    comes from a symbol presented in that input cycle or later. acquisition
+    selects release 1.1: the acquisition detector until sequence lock, the
+    carrier mean over locked columns only, and F loaded at enable."""
 
-    def __init__(self, freeze_from=None):
+    def __init__(self, freeze_from=None, acquisition=False):
         self.freeze_from = freeze_from
+        self.acquisition = acquisition
         self.reset(0)
 
     def reset(self, first_cycle):
@@ -226,11 +244,11 @@ class Core:
         self.s0 = Stage(lanes=ZERO_LANES)
         self.s1 = Stage(lanes=ZERO_LANES)
         self.s2 = Stage(lanes=ZERO_LANES)
-        self.s3 = Stage(lanes=([0] * LANES, [0] * LANES))
+        self.s3 = Stage(lanes=([0] * LANES, [0] * LANES, [False] * SUBCARRIERS))
         self.loop_pipe = [EMPTY_LOOP, EMPTY_LOOP]        # S4, S5
-        self.s6 = (-1, [False] * 8, [0] * 8, 0, 0, 0)
-        self.s7 = (-1, [False] * 8, [0] * 8, 0, 0, 0)
-        self.s8 = (-1, [False] * 8, [0] * 8, 0, 0, 0)
+        self.s6 = (-1, [False] * 8, [0] * 8, 0, 0, 0, [False] * 8, 0)
+        self.s7 = (-1, [False] * 8, [0] * 8, 0, 0, 0, [False] * 8, 0)
+        self.s8 = (-1, [False] * 8, [0] * 8, 0, 0, 0, [False] * 8)
         self.s9 = (-1, [False] * 8, [0] * 8)
         self.theta = [0] * 8
         self.freq = [0] * 8
@@ -267,6 +285,7 @@ class Core:
     def step(self, valid, pilot, lanes):
         k = self.cycle
         cfg = self.cfg
+        locked = [c.locked for c in self.correctors]
 
         # slip correctors look at pilots in S2
         s2 = self.s2
@@ -285,44 +304,53 @@ class Core:
 
         # detector into S3
         errors, timings = [0] * LANES, [0] * LANES
+        acquiring = [self.acquisition and not locked[s] for s in range(8)]
         for lane in range(LANES):
             yi, yq = s2.lanes[lane]
             di, dq = dec(yi), dec(yq)
             ip, qp, dip, dqp = self.previous[lane]
-            errors[lane] = yq * di - yi * dq
+            if not acquiring[lane >> 1]:
+                errors[lane] = yq * di - yi * dq
+            elif s2.flags[lane]:
+                errors[lane] = yq * sign(yi) - yi * sign(yq)
             timings[lane] = (ip * di - yi * dip) + (qp * dq - yq * dqp)
             if s2.valid and s2.n > self.previous_floor[lane]:
                 self.previous[lane] = (yi, yq, di, dq)
-        new_s3 = Stage(s2.valid, s2.pilot, s2.tag, s2.n, (errors, timings))
+        new_s3 = Stage(s2.valid, s2.pilot, s2.tag, s2.n, (errors, timings, acquiring))
         if s2.valid:
             self.records[s2.n] = (s2.pilot, list(s2.lanes))
 
         # derotator S1 and S2
         s1 = self.s1
         new_s2 = Stage(s1.valid, s1.pilot, s1.tag, s1.n,
-                       [(sat8(rnd6(ai)), sat8(rnd6(aq))) for ai, aq in s1.lanes])
+                       [(sat8(rnd6(ai)), sat8(rnd6(aq))) for ai, aq in s1.lanes], s1.flags)
         s0 = self.s0
         products = []
         for lane in range(LANES):
             c, si = self.phasor[lane >> 1]
             xi, xq = s0.lanes[lane]
             products.append((xi * c - xq * si, xi * si + xq * c))
-        new_s1 = Stage(s0.valid, s0.pilot, s0.tag, s0.n, products)
+        new_s1 = Stage(s0.valid, s0.pilot, s0.tag, s0.n, products,
+                       [diagonal(*s0.lanes[lane]) for lane in range(LANES)])
 
         # loop engine S4 to S9
         s3 = self.s3
         mask = [s3.valid and bool((s3.tag >> s) & 1) for s in range(8)]
         own = [(s3.lanes[0][2 * s] + s3.lanes[0][2 * s + 1]) if mask[s] else 0 for s in range(8)]
         tpair = [(s3.lanes[1][2 * s] + s3.lanes[1][2 * s + 1]) if mask[s] else 0 for s in range(8)]
-        new_s4 = (s3.n, mask, own, tpair)
-        n5, m5, own5, tpair5 = self.loop_pipe[1]
-        new_s6 = (n5, m5, own5, sum(own5), sum(tpair5), 2 * sum(m5))
-        n6, m6, own6, sum_e, sum_t, count = self.s6
-        new_s7 = (n6, m6, own6, sum_e * RECIPROCAL[count], sum_t * RECIPROCAL[count], count)
-        n7, m7, own7, product_e, product_t, count7 = self.s7
-        new_s8 = (n7, m7, own7, (product_e + 2048) >> 12, (product_t + 2048) >> 12, count7)
-        n8, m8, own8, mean, tmean, count8 = self.s8
-        new_s9 = (n8, m8, [weight(mean, cfg.wc) + weight(own8[s] >> 1, cfg.wo) for s in range(8)])
+        acquire = list(s3.lanes[2])
+        new_s4 = (s3.n, mask, own, tpair, acquire)
+        n5, m5, own5, tpair5, a5 = self.loop_pipe[1]
+        carrier = [m5[s] and not a5[s] for s in range(8)]
+        new_s6 = (n5, m5, own5, sum(own5[s] for s in range(8) if carrier[s]), sum(tpair5), 2 * sum(m5),
+                  a5, 2 * sum(carrier))
+        n6, m6, own6, sum_e, sum_t, count, a6, count_e = self.s6
+        new_s7 = (n6, m6, own6, sum_e * RECIPROCAL[count_e], sum_t * RECIPROCAL[count], count, a6, count_e)
+        n7, m7, own7, product_e, product_t, count7, a7, _ = self.s7
+        new_s8 = (n7, m7, own7, (product_e + 2048) >> 12, (product_t + 2048) >> 12, count7, a7)
+        n8, m8, own8, mean, tmean, count8, a8 = self.s8
+        new_s9 = (n8, m8, [weight(mean, cfg.wc) + weight(own8[s] >> 1, 1 if a8[s] else cfg.wo)
+                           for s in range(8)])
 
         # carrier loops
         n9, ev, weighted = self.s9
@@ -357,9 +385,16 @@ class Core:
             elif now and not was:
                 start, _ = self.disabled_spans[s][-1]
                 self.disabled_spans[s][-1] = (start, k)
+        source = None
+        if self.acquisition:
+            for j in range(8):
+                if (cfg.enable >> j) & 1 and (new_cfg.enable >> j) & 1 and locked[j]:
+                    source = j
+                    break
         for s in range(8):
             if (enabled_now >> s) & 1:
-                new_theta[s], new_freq[s], new_phasor[s] = 0, 0, (63, 0)
+                loaded = self.freq[source] if source is not None else 0
+                new_theta[s], new_freq[s], new_phasor[s] = 0, loaded, (63, 0)
                 self.correctors[s].reset()
                 self.pilots[s] = []
                 self.pilot_inputs[s] = []
