@@ -11,6 +11,7 @@ all: bench
 
 include flow.mk
 include eco/eco.mk
+include eco/acq.mk
 
 # Reference model and bench vectors
 vectors:
@@ -89,23 +90,29 @@ macro-row-test:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# The level from the RTL to GDS, the whole sign-off run and our own checks on
-# the final database, then the leakage-recovery ECO, its views, its sign-off
-# run and checks, and the reports of both databases. The target fails if any
-# step fails.
+# Every released level. Release 1.0 is built to GDS first. Then three
+# chains run side by side, each with its log in build/: the sign-off run and
+# our own checks of cpr; the leakage ECO, its views, the sign-off of cpr_eco
+# and the reports of both databases; and release 1.1 (cpr_acq) through its
+# whole flow, leakage ECO, views and sign-off. Only one detailed route runs at
+# a time, because each takes about 25 GB. The target fails if any step fails.
 SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) leakage views signoff-eco-checks || status=1; \
-	$(MAKE) -j4 eco-reports || status=1; \
+	$(MAKE) signoff-checks > build/signoff-cpr.log 2>&1 & cpr=$$!; \
+	{ $(MAKE) leakage views signoff-eco-checks && $(MAKE) -j4 eco-reports; } > build/signoff-cpr_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) acq-signoff > build/signoff-cpr_acq.log 2>&1 & acq=$$!; \
+	wait $$cpr || { status=1; echo "signoff: cpr failed, see build/signoff-cpr.log"; }; \
+	wait $$eco || { status=1; echo "signoff: cpr_eco failed, see build/signoff-cpr_eco.log"; }; \
+	wait $$acq || { status=1; echo "signoff: cpr_acq failed, see build/signoff-cpr_acq.log"; }; \
+	grep -h "^SIGNOFF" build/signoff-cpr.log build/signoff-cpr_eco.log build/signoff-cpr_acq.log; \
 	exit $$status
 
 signoff-checks:
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) $(SIGNOFF_ARGS) || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.odb || status=1; \
-	scripts/fourstate.sh || status=1; \
+	scripts/fourstate.sh design.json || status=1; \
 	$(MAKE) vt-mix-stages || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) macro-row || status=1; \

@@ -14,6 +14,13 @@ export PLATFORM = asap7
 CPR_RTL_DIR ?= $(CPR_ROOT)/rtl
 export VERILOG_FILES = $(filter %_pkg.sv,$(wildcard $(CPR_RTL_DIR)/*.sv)) \
                        $(filter-out %_pkg.sv,$(sort $(wildcard $(CPR_RTL_DIR)/*.sv)))
+
+# Release 1.1 takes its sources from its own design file and keeps the
+# outline frozen with release 1.0's RTL
+ifeq ($(CPR_RELEASE),1.1)
+export VERILOG_FILES = $(addprefix $(CPR_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CPR_ROOT)/design_acq.json))
+export CPR_CORE_SIZE = 214.272 107.460
+endif
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(CPR_CONSTRAINTS_DIR)/flow.sdc
 export CPR_SDC = $(SDC_FILE)

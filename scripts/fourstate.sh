@@ -3,12 +3,13 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/fourstate
+design="${1:-design.json}"
+out="build/fourstate/$(basename "$design" .json)"
 mkdir -p "$out"
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 test -f "$cells" || { echo "fourstate: missing $cells"; exit 1; }
 
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 iverilog -g2012 -gno-assertions -o "$out/xprop.vvp" -s cpr_xprop_tb \
   "${sources[@]}" tb/fakeregfile_64x64.sv tb/cpr_xprop_tb.sv "$cells" > "$out/compile.log" 2>&1 || {
   grep -v "sorry: ifnone" "$out/compile.log" | head -40

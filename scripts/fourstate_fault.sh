@@ -12,5 +12,5 @@ if "$copy/scripts/fourstate.sh" > "$copy/result.log" 2>&1; then
   echo "fourstate-fault: FAIL (the check passed on the faulty RTL)"
   exit 1
 fi
-grep -q "XPROP FAIL" "$copy/build/fourstate/run.log" || { echo "fourstate-fault: FAIL (no XPROP FAIL line)"; exit 1; }
+grep -q "XPROP FAIL" "$copy/build/fourstate/design/run.log" || { echo "fourstate-fault: FAIL (no XPROP FAIL line)"; exit 1; }
 echo "fourstate-fault: PASS (the check caught the unreset marker line)"

@@ -117,17 +117,90 @@ global_route -end_incremental
 # The routed database keeps the global router's guides, and the detailed
 # router assigns tracks to every net that has guides (553,000 wire pieces
 # against 2,900 for the changed nets alone). Only the nets we changed keep
-# theirs, and the others' wires stand as they are.
+# theirs, and the others' wires stand as they are. The others' guides are
+# kept aside, because a net whose old wire blocks a new one must be rerouted.
+set saved_guides [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set pieces {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend pieces [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    dict set saved_guides [$net getName] $pieces
     $net clearGuides
   }
 }
 cpr::route_census "before detailed route"
 
-# The flow's own detailed-route arguments
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+# Nets named by the detailed router's markers
+proc cpr::marker_nets {report} {
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory "DRC"]
+  set names {}
+  foreach top [$block getMarkerCategories] {
+    lappend names [$top getName]
+  }
+  set stream [open $report]
+  set reported [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  if {$category eq "NULL"} {
+    if {$reported == 0} {
+      return [list 0 [dict create]]
+    }
+    utl::error FLW 944 "$reported violations in $report but no DRC marker category (categories: $names)"
+  }
+  set nets [dict create]
+  set markers 0
+  foreach marker [$category getAllMarkers] {
+    incr markers
+    foreach source [$marker getSources] {
+      if {[string match "*dbNet*" $source] && ![$source isSpecial]} {
+        dict set nets [$source getName] $source
+      }
+    }
+  }
+  if {$markers != $reported} {
+    utl::error FLW 948 "$markers DRC markers but $reported violations in $report"
+  }
+  return [list $markers $nets]
+}
+
+# Route, then reroute every net in a marker with its guides back, until the
+# router leaves no marker. A wire of an untouched net that blocks a new one
+# can only move when that net is routed again.
+set rounds $::env(CPR_ECO_ROUTE_ROUNDS)
+for {set round 1} {1} {incr round} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+  lassign [cpr::marker_nets $::env(REPORTS_DIR)/eco_route_drc_$round.rpt] markers marked
+  utl::info FLW 945 "ECO route round $round: $markers markers on [dict size $marked] nets"
+  if {$markers == 0} break
+  if {$round == $rounds} {
+    utl::error FLW 946 "ECO route: $markers markers left after $round rounds"
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $marked [$net getName]]} {
+      $net clearGuides
+    }
+  }
+  set restored 0
+  dict for {name net} $marked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {[llength [$net getGuides]] == 0 && [dict exists $saved_guides $name]} {
+      foreach piece [dict get $saved_guides $name] {
+        lassign $piece layer via_layer x0 y0 x1 y1 congested
+        if {$via_layer eq "NULL"} { set via_layer $layer }
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+        incr restored
+      }
+    }
+  }
+  utl::info FLW 947 "ECO route round $round: [dict size $marked] nets to route again, $restored guides restored"
+  cpr::route_census "before route round [expr {$round + 1}]"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 cpr::route_census "after detailed route"

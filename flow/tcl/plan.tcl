@@ -155,6 +155,9 @@ proc cpr::netlist_area {} {
 
 # Core width and height for the target utilization and aspect ratio
 proc cpr::core_size {} {
+  if {[info exists ::env(CPR_CORE_SIZE)]} {
+    return $::env(CPR_CORE_SIZE)
+  }
   set area [cpr::netlist_area]
   set total [expr {[dict get $area standard] + [dict get $area macro]}]
   set core [expr {$total / $cpr::utilization}]
