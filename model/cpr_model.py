@@ -228,11 +228,14 @@ class Core:
     """Core clock domain. freeze_from stops every carrier-loop error update that
     comes from a symbol presented in that input cycle or later. acquisition
     selects release 1.1: the acquisition detector until sequence lock, the
-    carrier mean over locked columns only, and F loaded at enable."""
+    carrier mean over locked columns only, and F loaded at enable.
+    acquiring_in_mean puts acquiring columns back into the carrier mean, for
+    the acquisition study only."""
 
-    def __init__(self, freeze_from=None, acquisition=False):
+    def __init__(self, freeze_from=None, acquisition=False, acquiring_in_mean=False):
         self.freeze_from = freeze_from
         self.acquisition = acquisition
+        self.acquiring_in_mean = acquiring_in_mean
         self.reset(0)
 
     def reset(self, first_cycle):
@@ -249,7 +252,7 @@ class Core:
         self.s6 = (-1, [False] * 8, [0] * 8, 0, 0, 0, [False] * 8, 0)
         self.s7 = (-1, [False] * 8, [0] * 8, 0, 0, 0, [False] * 8, 0)
         self.s8 = (-1, [False] * 8, [0] * 8, 0, 0, 0, [False] * 8)
-        self.s9 = (-1, [False] * 8, [0] * 8)
+        self.s9 = (-1, [False] * 8, [0] * 8, [0] * 8)
         self.theta = [0] * 8
         self.freq = [0] * 8
         self.phasor = [(63, 0)] * 8
@@ -341,7 +344,7 @@ class Core:
         acquire = list(s3.lanes[2])
         new_s4 = (s3.n, mask, own, tpair, acquire)
         n5, m5, own5, tpair5, a5 = self.loop_pipe[1]
-        carrier = [m5[s] and not a5[s] for s in range(8)]
+        carrier = [m5[s] and (self.acquiring_in_mean or not a5[s]) for s in range(8)]
         new_s6 = (n5, m5, own5, sum(own5[s] for s in range(8) if carrier[s]), sum(tpair5), 2 * sum(m5),
                   a5, 2 * sum(carrier))
         n6, m6, own6, sum_e, sum_t, count, a6, count_e = self.s6
@@ -349,11 +352,14 @@ class Core:
         n7, m7, own7, product_e, product_t, count7, a7, _ = self.s7
         new_s8 = (n7, m7, own7, (product_e + 2048) >> 12, (product_t + 2048) >> 12, count7, a7)
         n8, m8, own8, mean, tmean, count8, a8 = self.s8
-        new_s9 = (n8, m8, [weight(mean, cfg.wc) + weight(own8[s] >> 1, 1 if a8[s] else cfg.wo)
-                           for s in range(8)])
+        # An acquiring column's own error moves its phase at the fixed weight
+        # and never its frequency, so that its F stays with the common term
+        new_s9 = (n8, m8,
+                  [weight(mean, cfg.wc) + weight(own8[s] >> 1, 1 if a8[s] else cfg.wo) for s in range(8)],
+                  [weight(mean, cfg.wc) + (0 if a8[s] else weight(own8[s] >> 1, cfg.wo)) for s in range(8)])
 
         # carrier loops
-        n9, ev, weighted = self.s9
+        n9, ev, weighted, weighted_f = self.s9
         if self.freeze_from is not None and n9 >= self.freeze_from:
             ev = [False] * 8
         new_theta, new_freq = [0] * 8, [0] * 8
@@ -361,7 +367,7 @@ class Core:
             advance = (self.freq[s] >> 8) if (s0.valid and (s0.tag >> s) & 1) else 0
             correction = (weighted[s] << cfg.kp) if ev[s] else 0
             new_theta[s] = (self.theta[s] + advance - correction) & 0xFFFF
-            new_freq[s] = sat24(self.freq[s] - (weighted[s] << cfg.ki)) if ev[s] else self.freq[s]
+            new_freq[s] = sat24(self.freq[s] - (weighted_f[s] << cfg.ki)) if ev[s] else self.freq[s]
         new_phasor = [(cos16(t), sin16(t)) for t in self.theta]
 
         # timing loop
