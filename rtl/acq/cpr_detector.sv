@@ -77,25 +77,26 @@ module cpr_detector
   assign previous_outer_q = previous_decision_q[2] ^ previous_decision_q[1];
 
   // e = yQ dI - yI dQ in lock, yQ sign(dI) - yI sign(dQ) for a diagonal point
-  // in acquisition and 0 otherwise. The term controls come from registers
-  // (lock and the radius class), so the error path gains one gate. A zeroed
-  // term that is inverted is -1, and its +1 below still cancels it.
+  // in acquisition and 0 otherwise. Acquisition zeroes the operands of the
+  // double terms rather than their outer-level controls, because the controls
+  // come through the slicer and the operands are ready a slicer earlier. A
+  // zeroed term that is inverted is -1, and its +1 below still cancels it.
   logic phase_single;
-  logic phase_outer_i;
-  logic phase_outer_q;
+  logic [7:0] double_q;
+  logic [7:0] double_i;
   logic invert_qi;
   logic invert_iq;
   logic [10:0] phase_next;
 
   assign phase_single = !acquire || diagonal;
-  assign phase_outer_i = outer_i && !acquire;
-  assign phase_outer_q = outer_q && !acquire;
+  assign double_q = acquire ? 8'd0 : symbol_q;
+  assign double_i = acquire ? 8'd0 : symbol_i;
   assign invert_qi = decision_i[2];
   assign invert_iq = !decision_q[2];
   assign phase_next = 11'(single_term(symbol_q, phase_single, invert_qi)
-                        + double_term(symbol_q, phase_outer_i, invert_qi)
+                        + double_term(double_q, outer_i, invert_qi)
                         + single_term(symbol_i, phase_single, invert_iq)
-                        + double_term(symbol_i, phase_outer_q, invert_iq)
+                        + double_term(double_i, outer_q, invert_iq)
                         + {10'd0, invert_qi, 1'b0}
                         + {10'd0, invert_iq, 1'b0});
 
