@@ -99,13 +99,20 @@ ci-place: $(FLOW_RESULTS)/1_synth.sdc
 	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk || status=1; \
 	exit $$status
 
+# Release 1.1 keeps the outline frozen with release 1.0's RTL (the same
+# figures as CPR_CORE_SIZE in flow/config.mk), in place of the 54% target
+FROZEN_CORE = 214.272 107.460
+FLOORPLAN_ARGS = $(if $(filter 1.1,$(CPR_RELEASE)),--frozen-core $(FROZEN_CORE))
+
 check-floorplan:
-	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk
+	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk $(FLOORPLAN_ARGS)
 
 # The floorplan check must pass on a good dump and fail on a bad one
 check-floorplan-test:
 	python3 scripts/check_floorplan.py --dump tests/cases/floorplan_good.json
 	! python3 scripts/check_floorplan.py --dump tests/cases/floorplan_pin_wrong_edge.json
+	python3 scripts/check_floorplan.py --dump tests/cases/floorplan_good.json --frozen-core 215.568 108.0
+	! python3 scripts/check_floorplan.py --dump tests/cases/floorplan_good.json --frozen-core 214.272 107.460
 
 # Hand-off views of one routed, filled database: GDS, abstract, timing models,
 # netlists, parasitics and resolved constraints. Each openroad session loads

@@ -165,7 +165,7 @@ def edge_of(box, die, tolerance=0.01):
     return "inside"
 
 
-def check(data, config):
+def check(data, config, frozen=None):
     failures = []
 
     def fail(message):
@@ -180,7 +180,11 @@ def check(data, config):
     target = float(config.get("CPR_UTILIZATION", "nan"))
     area = data["floorplan_area"]
     utilization = 100.0 * (area["cells"] + area["macros"]) / (width * height)
-    if not abs(utilization - target) <= UTILIZATION_TOLERANCE:
+    if frozen:
+        # A later release keeps the frozen outline, whatever its utilization
+        if abs(width - frozen[0]) > 0.001 or abs(height - frozen[1]) > 0.001:
+            fail(f"core {width:.3f} x {height:.3f} um is not the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    elif not abs(utilization - target) <= UTILIZATION_TOLERANCE:
         fail(f"utilization {utilization:.1f}% at the floorplan, planned {target}% +-{UTILIZATION_TOLERANCE}")
     print(f"check_floorplan: core {width:.3f} x {height:.3f} um, utilization {utilization:.1f}%")
 
@@ -267,6 +271,8 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--placed", default="3_3_place_gp.odb", help="database in the results folder")
     parser.add_argument("--write", help="keep the dump in this file")
+    parser.add_argument("--frozen-core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen core outline in um, in place of the utilization target")
     parser.add_argument("--openroad", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                            "../tools/install/OpenROAD/bin/openroad"))
     args = parser.parse_args()
@@ -275,7 +281,7 @@ def main():
         with open(args.dump) as handle:
             data = json.load(handle)
         config = data.get("config") or settings(args.config)
-        return check(data, config)
+        return check(data, config, args.frozen_core)
 
     floorplan = os.path.join(args.results, "2_floorplan.odb")
     placed = os.path.join(args.results, args.placed)
@@ -305,7 +311,7 @@ def main():
         return 1
     with open(output) as handle:
         data = json.load(handle)
-    return check(data, settings(args.config))
+    return check(data, settings(args.config), args.frozen_core)
 
 
 if __name__ == "__main__":
