@@ -345,6 +345,10 @@ class Core:
         new_s4 = (s3.n, mask, own, tpair, acquire)
         n5, m5, own5, tpair5, a5 = self.loop_pipe[1]
         carrier = [m5[s] and (self.acquiring_in_mean or not a5[s]) for s in range(8)]
+        # while no column is locked, the mean runs over every enabled column,
+        # so that F learns the common carrier offset at power-up
+        if not any(carrier):
+            carrier = list(m5)
         new_s6 = (n5, m5, own5, sum(own5[s] for s in range(8) if carrier[s]), sum(tpair5), 2 * sum(m5),
                   a5, 2 * sum(carrier))
         n6, m6, own6, sum_e, sum_t, count, a6, count_e = self.s6

@@ -3,9 +3,9 @@
 // The errors of every valid, tagged subcarrier in S3 are summed over S4 to
 // S6 (one half of the die per S5 partial sum) and averaged with the
 // reciprocal R[n] of the lane count in S7 and S8. The carrier mean takes only
-// the subcarriers whose pilot sequence is locked (the carrier mask), with a
-// lane count and reciprocal of its own. We split R[n] into three
-// 4-bit digits so that S7 holds three short products per sum, and S8 adds
+// the subcarriers whose pilot sequence is locked, or all while none is (the
+// carrier mask), with a lane count and reciprocal of its own. We split R[n]
+// into three 4-bit digits so that S7 holds three short products per sum, and S8 adds
 // them with the rounding constant. S9 holds each subcarrier's weighted error
 // and the timing loop, and the carrier loops take S9 into theta.
 //
@@ -69,18 +69,27 @@ module cpr_loop_engine
   logic [S-1:0]       mask3;
   logic [S-1:0]       mask4;
   logic [S-1:0]       carrier_mask4;
+  logic [S-1:0]       locked_mask4;
   logic [S-1:0][11:0] own4;
   logic [S-1:0][12:0] tpair4;
 
   assign mask3 = stage3_tag & {S{stage3_valid}};
 
+  // The carrier mean takes the locked subcarriers, or every enabled one
+  // while none is locked, so that F learns the common offset at power-up
+  logic [S-1:0] locked_mask3;
+
+  assign locked_mask3 = mask3 & ~stage3_acquire;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       mask4 <= '0;
       carrier_mask4 <= '0;
+      locked_mask4 <= '0;
     end else begin
       mask4 <= mask3;
-      carrier_mask4 <= mask3 & ~stage3_acquire;
+      carrier_mask4 <= (|locked_mask3) ? locked_mask3 : mask3;
+      locked_mask4 <= locked_mask3;
     end
   end
 
@@ -95,7 +104,7 @@ module cpr_loop_engine
 
   // S5: partial sums of each half
   logic [S-1:0]       mask5;
-  logic [S-1:0]       carrier_mask5;
+  logic [S-1:0]       locked_mask5;
   logic [1:0][2:0]    count5;
   logic [1:0][2:0]    carrier_count5;
   logic [1:0][13:0]   sum_e5;
@@ -106,14 +115,14 @@ module cpr_loop_engine
   always_ff @(posedge clk) begin
     if (core_reset) begin
       mask5 <= '0;
-      carrier_mask5 <= '0;
+      locked_mask5 <= '0;
       count5[0] <= 3'd0;
       count5[1] <= 3'd0;
       carrier_count5[0] <= 3'd0;
       carrier_count5[1] <= 3'd0;
     end else begin
       mask5 <= mask4;
-      carrier_mask5 <= carrier_mask4;
+      locked_mask5 <= locked_mask4;
       for (int h = 0; h < 2; h++) begin
         count5[h] <= 3'(mask4[HALF*h]) + 3'(mask4[HALF*h+1])
                    + 3'(mask4[HALF*h+2]) + 3'(mask4[HALF*h+3]);
@@ -142,7 +151,7 @@ module cpr_loop_engine
 
   // S6: totals and the reciprocals of the lane counts
   logic [S-1:0]       mask6;
-  logic [S-1:0]       carrier_mask6;
+  logic [S-1:0]       locked_mask6;
   logic               active6;
   logic [11:0]        reciprocal5;
   logic [11:0]        carrier_reciprocal5;
@@ -167,13 +176,13 @@ module cpr_loop_engine
   always_ff @(posedge clk) begin
     if (core_reset) begin
       mask6 <= '0;
-      carrier_mask6 <= '0;
+      locked_mask6 <= '0;
       active6 <= 1'b0;
       reciprocal_bits6 <= 10'd0;
       carrier_reciprocal_bits6 <= 10'd0;
     end else begin
       mask6 <= mask5;
-      carrier_mask6 <= carrier_mask5;
+      locked_mask6 <= locked_mask5;
       active6 <= |mask5;
       reciprocal_bits6 <= {reciprocal5[11:4], reciprocal5[2], reciprocal5[0]};
       carrier_reciprocal_bits6 <= {carrier_reciprocal5[11:4], carrier_reciprocal5[2],
@@ -189,7 +198,7 @@ module cpr_loop_engine
 
   // S7: products with the three digits of R[n]
   logic [S-1:0]       mask7;
-  logic [S-1:0]       carrier_mask7;
+  logic [S-1:0]       locked_mask7;
   logic               active7;
   logic [2:0][18:0]   product_e7;
   logic [2:0][19:0]   product_t7;
@@ -198,11 +207,11 @@ module cpr_loop_engine
   always_ff @(posedge clk) begin
     if (core_reset) begin
       mask7 <= '0;
-      carrier_mask7 <= '0;
+      locked_mask7 <= '0;
       active7 <= 1'b0;
     end else begin
       mask7 <= mask6;
-      carrier_mask7 <= carrier_mask6;
+      locked_mask7 <= locked_mask6;
       active7 <= active6;
     end
   end
@@ -259,8 +268,8 @@ module cpr_loop_engine
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < S; s++) begin
-      own_shift8[s] <= carrier_mask7[s] ? wo_next : 3'd1;
-      frequency_own8[s] <= carrier_mask7[s] ? own7[s] : 12'd0;
+      own_shift8[s] <= locked_mask7[s] ? wo_next : 3'd1;
+      frequency_own8[s] <= locked_mask7[s] ? own7[s] : 12'd0;
     end
   end
 
