@@ -10,8 +10,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cpr_model import (LATENCY, REGISTER_RESET, Core, SlipCorrector, cos16, lfsr_step,  # noqa: E402
-                       quarter_turn, rnd6, sat8, sin16)
+from cpr_model import (LATENCY, RADIUS_INNER, RADIUS_OUTER, REGISTER_RESET, Core,  # noqa: E402
+                       SlipCorrector, cos16, lfsr_step, quarter_turn, rnd6, sat8, sin16)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -306,6 +306,9 @@ class Run:
         self.rng = random.Random(seed)
         self.core = Core(acquisition=RELEASE == "1.1")
         self.frozen = None
+        # release 1.0's core on the same inputs, for cases that must tell the
+        # releases apart
+        self.previous_release = None
         self.stim = []
         self.expect = []
         self.info = {}
@@ -321,6 +324,7 @@ class Run:
         self.far = []
         self.common_phase = 0.0
         self.common_walk = math.radians(0.05)
+        self.common_ramp = 0.0
         self.fec_rate = 0.85
         self.invalid_junk = True
         self.first_symbol = {}
@@ -423,6 +427,8 @@ class Run:
             self.core.reset(n)
             if self.frozen is not None:
                 self.frozen.reset(n)
+            if self.previous_release is not None:
+                self.previous_release.reset(n)
             self._start_ready_transfer(n)
 
         for cycle, registers in list(self.deliveries):
@@ -432,11 +438,15 @@ class Run:
                     self.core.deliver(registers)
                     if self.frozen is not None:
                         self.frozen.deliver(registers)
+                    if self.previous_release is not None:
+                        self.previous_release.deliver(registers)
         for cycle in list(self.clears):
             if cycle <= n:
                 self.clears.remove(cycle)
                 if not self._in_reset(n):
                     self.core.clear_counters()
+                    if self.previous_release is not None:
+                        self.previous_release.clear_counters()
 
         flags, out, check, tau = self._expected(n)
         self.expect.append((flags, out, check, tau))
@@ -460,8 +470,12 @@ class Run:
             self.core.step(valid, pilot, lanes)
             if self.frozen is not None:
                 self.frozen.step(valid, pilot, lanes)
+            if self.previous_release is not None:
+                self.previous_release.step(valid, pilot, lanes)
             if n % 256 == 0:
                 self.core.prune()
+                if self.previous_release is not None:
+                    self.previous_release.prune()
         state = (tuple(self.core.slip_count), tuple(self.core.error_count), self.core.lock_bits())
         if state != self.snapshot_history[-1][1]:
             self.snapshot_history.append((n, state))
@@ -495,6 +509,8 @@ class Run:
         """One valid symbol time. errors maps s to the polarizations whose pilot is
         sent as an inner point, override maps a lane to a received value."""
         self.common_phase += self.rng.gauss(0, self.common_walk)
+        if self.common_ramp:
+            self.common_phase += self.common_ramp
         newly = 0
         if pilot and self.core.pending is not None and not self._in_reset(self.cycle):
             newly = self.core.pending.enable & ~self.core.cfg.enable
@@ -812,7 +828,8 @@ def write_case(run, ring_cycles):
     with open(base + ".info", "w") as f:
         f.write(f"// {HEADER}: {run.description}\n")
         for key, value in run.info.items():
-            f.write(f"{key} {value}\n")
+            for item in value if isinstance(value, list) else [value]:
+                f.write(f"{key} {item}\n")
 
 
 # runs
@@ -1569,6 +1586,426 @@ def run_ring():
     return run
 
 
+# release 1.1: acquisition from any phase
+
+# A LOCK read waits this long after a pilot, so that the lock state it shows
+# has been stable for RING_CYCLES_STABLE ring cycles
+POLL_WAIT = 90
+POLL_TAIL = 12
+
+# pilots from the enable to the lock of each subcarrier in the model, which
+# the acquisition cases expect
+SWEEP_LOCK_PILOTS = ((8, 8, 9, 10, 10, 9, 8, 8), (8, 8, 9, 10, 10, 9, 8, 8))
+RADIUS_EDGE_LOCK_PILOTS = (31, 31, 31, 31, 31, 31, 31, 31)
+DRIFT_LOCK_PILOT = 10
+DRIFT_OFFSET_LOCK_PILOT = 9
+LOWER_SOURCE_LOCK_PILOTS = (10, 8, 8)
+
+# own offset of subcarrier 2 in column_drift_offset, degrees per symbol
+DRIFT_OFFSET_STEP = 0.027
+
+# carrier offset (degrees per symbol) and most frames for the radius edges
+RADIUS_EDGE_OFFSET = 0.4
+RADIUS_EDGE_FRAMES = 60
+
+
+def channel_degrees(run, s):
+    """Channel phase of subcarrier s from its nearest quarter turn, -45 to 45 degrees."""
+    return (math.degrees(run.far[s].phase + run.common_phase) + 45) % 90 - 45
+
+
+def set_channel_phases(run, degrees):
+    for s, value in degrees.items():
+        run.far[s].phase = math.radians(value) - run.common_phase
+
+
+def check_enabled(run, enable, newly):
+    """Called in the first cycle after an enabling pilot has left S0."""
+    if run.core.cfg.enable != enable or any(run.pilots_seen(s) for s in range(8) if (newly >> s) & 1):
+        raise ScenarioError(f"{run.name}: enables 0x{enable:02x} not applied at the last pilot")
+
+
+def polled_acquisition(run, subcarriers, lock_pilots, limit=60):
+    """A frame whose pilot enables the subcarriers, then frames with a LOCK read
+    among invalid cycles after every pilot, until they have locked and one read
+    more. The bench counts the pilots up to the first read that shows each
+    lock, and takes no read after the last one."""
+    enable = sum(1 << s for s in subcarriers)
+    newly = enable & ~run.core.cfg.enable
+    run.frame()
+    run.info.setdefault("acquisition_enable", []).append(run.cycle - 1)
+    run.info.setdefault("acquisition_columns", []).append(enable)
+    more = 1
+    for pilot in range(limit + 1):
+        run.idle(POLL_WAIT)
+        if pilot == 0:
+            check_enabled(run, enable, newly)
+        run.ring_read(0x07)
+        run.idle(POLL_TAIL)
+        if all(run.core.correctors[s].locked for s in subcarriers):
+            if more == 0:
+                break
+            more -= 1
+        run.frame()
+    # the last read's response leaves before the end
+    run.idle(POLL_TAIL)
+    run.info.setdefault("acquisition_end", []).append(run.cycle)
+    for s, lock_pilot in zip(subcarriers, lock_pilots):
+        run.expect_lock([s], lock_pilot)
+
+
+def previous_release_fails(run, subcarriers, what):
+    core = run.previous_release
+    if all(core.correctors[s].locked for s in subcarriers):
+        raise ScenarioError(f"{run.name}: release 1.0 also locks every subcarrier {what}")
+    return [s for s in subcarriers if not core.correctors[s].locked]
+
+
+def undisturbed(run, locked, lock_pilots):
+    """The locked columns kept their lock and counted nothing since the last clear."""
+    for s in locked:
+        corrector = run.core.correctors[s]
+        if not corrector.locked or corrector.lock_pilot != lock_pilots[s]:
+            raise ScenarioError(f"{run.name}: subcarrier {s} lost its lock")
+        if run.core.slip_count[s] or run.core.error_count[s]:
+            raise ScenarioError(f"{run.name}: subcarrier {s} counted {run.core.slip_count[s]} slips "
+                                f"and {run.core.error_count[s]} pilot errors")
+
+
+def radius_faults(i, q):
+    """Faults of the radius class that the input (i, q) shows: a bit of either
+    square or of their sum stuck at 0 or 1, or a bit of either bound inverted."""
+    squares = (i * i, q * q)
+    radius = sum(squares)
+    diagonal = radius < RADIUS_INNER or radius >= RADIUS_OUTER
+    faults = set()
+    for bit in range(16):
+        for value in (0, 1):
+            for component, square in enumerate(squares):
+                other = radius - square + ((square | (1 << bit)) if value else (square & ~(1 << bit)))
+                if (other < RADIUS_INNER or other >= RADIUS_OUTER) != diagonal:
+                    faults.add(("square", component, bit, value))
+            other = (radius | (1 << bit)) if value else (radius & ~(1 << bit))
+            if (other < RADIUS_INNER or other >= RADIUS_OUTER) != diagonal:
+                faults.add(("radius", bit, value))
+        inner, outer = RADIUS_INNER ^ (1 << bit), RADIUS_OUTER ^ (1 << bit)
+        if (radius < inner or radius >= RADIUS_OUTER) != diagonal:
+            faults.add(("inner", bit))
+        if (radius < RADIUS_INNER or radius >= outer) != diagonal:
+            faults.add(("outer", bit))
+    return faults
+
+
+def acquisition_error(theta, x):
+    y = derotate(theta, x)
+    return y[1] * (1 if y[0] >= 0 else -1) - y[0] * (1 if y[1] >= 0 else -1)
+
+
+def sign_variants(x):
+    return ((x[0], x[1]), (-x[0], x[1]), (x[0], -x[1]), (-x[0], -x[1]))
+
+
+def least_acquisition_error(x):
+    """The acquisition error of input x, with its better sign variant, at the
+    worst phasor. A quarter turn of the phasor and a change of both signs keep
+    the error's size, so one quadrant and two variants suffice."""
+    return min(max(abs(acquisition_error(theta, v)) for v in ((x[0], x[1]), (x[0], -x[1])))
+               for theta in range(0, 1 << 14, 256))
+
+
+def radius_edges(least_error=8):
+    """Inputs with I and Q >= 0 that between them show every fault of
+    radius_faults, picked greedily. Each must give the acquisition detector an
+    error of least_error or more at every phasor with one of its sign variants,
+    and among those that show as many faults, the one with the largest such
+    error is taken."""
+    shown = {(i, q): radius_faults(i, q) for i in range(128) for q in range(128)}
+    errors = {}
+
+    def error(x):
+        if x not in errors:
+            errors[x] = least_acquisition_error(x)
+        return errors[x]
+
+    missing = set().union(*shown.values())
+    edges = []
+    while missing:
+        counts = {x: len(faults & missing) for x, faults in shown.items()}
+        for count in sorted(set(counts.values()) - {0}, reverse=True):
+            tier = [x for x in shown if counts[x] == count and error(x) >= least_error]
+            if tier:
+                best = max(tier, key=lambda x: (error(x), -x[0], -x[1]))
+                break
+        else:
+            raise ScenarioError(f"no radius edge shows {sorted(missing)[:4]}")
+        edges.append(best)
+        missing -= shown[best]
+    return edges
+
+
+def radius_boundaries():
+    """For every I, the inputs on either side of both radius bounds (the
+    smallest |Q| at which I * I + Q * Q reaches the bound, and one less),
+    followed by the radius edges, each with its sign variants."""
+    inputs = []
+    for i in range(-128, 128):
+        for bound in (RADIUS_INNER, RADIUS_OUTER):
+            reach = next((q for q in range(129) if i * i + q * q >= bound), 129)
+            for q in (reach - 1, reach):
+                variants = tuple(sorted({(i, v) for v in (q, -q) if -128 <= v <= 127}))
+                if 0 <= q <= 128 and variants not in inputs:
+                    inputs.append(variants)
+    return inputs + [sign_variants(x) for x in radius_edges()]
+
+
+class RadiusEdges:
+    """Puts every input of radius_boundaries on every lane while the columns
+    acquire, one lane input a call. Each input waits for a phasor at which one
+    of its variants gives the acquisition detector an error of least_error or
+    more, so that a wrong radius class moves the NCO."""
+
+    def __init__(self, run, least_error=8, scan=64):
+        self.run = run
+        self.least_error = least_error
+        self.scan = scan
+        inputs = radius_boundaries()
+        self.pending = [list(inputs) for _ in range(16)]
+
+    def place(self):
+        run = self.run
+        for lane in range(16):
+            s = lane >> 1
+            if run.core.correctors[s].locked or not (run.core.cfg.enable >> s) & 1:
+                raise ScenarioError(f"{run.name}: radius edges on subcarrier {s} outside acquisition")
+            theta = run.core.theta[s]
+            for index, variants in enumerate(self.pending[lane][:self.scan]):
+                error, x = max((abs(acquisition_error(theta, v)), v) for v in variants)
+                if error >= self.least_error:
+                    run.next_override[lane] = x
+                    del self.pending[lane][index]
+                    break
+
+    def done(self):
+        return not any(self.pending)
+
+
+def run_acquisition_sweep():
+    run = Run("acquisition_sweep", 110, "")
+    run.previous_release = Core()
+    quarter = [90 * run.rng.randrange(4) for _ in range(8)]
+    ends = far_ends(run.rng, turns=[(0, s % 4) for s in range(8)])
+    for s, far in enumerate(ends):
+        far.phase = math.radians(quarter[s] + 11.25 * s + 1.0)
+    run.start({0x01: 0xFF}, ends)
+    polled_acquisition(run, range(8), SWEEP_LOCK_PILOTS[0])
+    first_fails = previous_release_fails(run, range(8), "in the first sweep")
+    run.frames(4)
+
+    # common-only weighting, a core reset, and the sweep again at the phases
+    # half way between the first ones, in reverse order
+    run.frame(hooks=after_pilot(lambda: run.ring_write(0x03, 0x70)))
+    run.frames(2)
+    run.idle(20)
+    run.core_reset()
+    run.idle(40)
+    run.core_release()
+    run.idle(4)
+    ready = max(deliver for _, deliver, _ in run.windows)
+    run.idle(max(0, ready - 40 - run.cycle))
+    set_channel_phases(run, {s: quarter[7 - s] + 11.25 * (7 - s) + 5.625 for s in range(8)})
+    polled_acquisition(run, range(8), SWEEP_LOCK_PILOTS[1])
+    if run.core.cfg.wc != 0 or run.core.cfg.wo != 7:
+        raise ScenarioError("acquisition_sweep: the second sweep runs without the common-only weighting")
+    second_fails = previous_release_fails(run, range(8), "in the second sweep")
+    run.frames(4)
+
+    # Every column reset again and held in acquisition by an X pilot error in
+    # every pilot, while the radius edges go into every other symbol. A
+    # carrier offset turns the phasors meanwhile, so that every input finds
+    # one at which it moves the NCO. The figure leaves this acquisition out.
+    run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0x00)))
+    run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0xFF)))
+    run.frame(hooks={1: lambda: check_enabled(run, 0xFF, 0xFF)})
+    edges = RadiusEdges(run)
+    frequencies = [far.freq for far in run.far]
+    for far in run.far:
+        far.freq = math.radians(RADIUS_EDGE_OFFSET)
+    x_errors = {s: (0,) for s in range(8)}
+    for frame in range(RADIUS_EDGE_FRAMES):
+        if edges.done():
+            break
+        run.frame(errors=x_errors, hooks={index: edges.place for index in range(1, 62, 2)})
+    if not edges.done():
+        raise ScenarioError(f"acquisition_sweep: {sum(map(len, edges.pending))} radius edges left")
+    for far, frequency in zip(run.far, frequencies):
+        far.freq = frequency
+    for frame in range(60):
+        if all(corrector.locked for corrector in run.core.correctors):
+            break
+        run.frame()
+    for s, lock_pilot in enumerate(RADIUS_EDGE_LOCK_PILOTS):
+        run.expect_lock([s], lock_pilot)
+    run.frames(4)
+    run.idle(120)
+    for address in [0x07] + list(range(0x10, 0x20)):
+        run.ring_read(address)
+    run.description = ("acquisition from far-end phases 1 + 11.25 s degrees past a quarter turn at the "
+                       "reset settings, and after a core reset from 5.625 + 11.25 (7 - s) degrees with "
+                       "WEIGHT 0x0070 (release 1.0 leaves subcarriers "
+                       f"{first_fails} and {second_fails} unlocked), FIGURE acquisition_pilots, then inputs "
+                       "on the edges of the radius classes")
+    run.finish(tail=80)
+    return run
+
+
+def drift_to(run, s, target, frames, hooks=None):
+    """Frames in which a common phase ramp takes the channel phase of subcarrier
+    s to target degrees at the last pilot. The ramp is set again every frame,
+    so that the random walk is taken out by the end."""
+    for frame in range(frames):
+        remaining = 64 * (frames - frame)
+        now = math.degrees(run.far[s].phase + run.common_phase)
+        run.common_ramp = math.radians((target - now) / remaining) - run.far[s].freq
+        run.frame(hooks=(hooks or {}).get(frame))
+
+
+def run_column_drift():
+    run = Run("column_drift", 111, "")
+    run.previous_release = Core()
+    run.start({0x01: 0xFF, 0x02: 0x12, 0x03: 0x10, 0x04: 0x10}, far_ends(run.rng))
+    run.frames(11)
+    run.expect_lock(range(8))
+    lock_pilots = [c.lock_pilot for c in run.core.correctors]
+
+    # Subcarrier 2 off for 200 pilots. The laser drifts meanwhile by a common
+    # ramp that leaves subcarrier 2 45 degrees from a quarter turn when it is
+    # enabled again, at least 30 degrees from where it left.
+    run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0xFB)))
+    start = math.degrees(run.far[2].phase + run.common_phase)
+    targets = [start + 45 - channel_degrees(run, 2) + 90 * m for m in range(-2, 3)]
+    target = min((t for t in targets if abs(t - start) >= 30), key=lambda t: abs(t - start))
+    disabled_for = 200
+    reads = {frame: {30: lambda: [run.ring_read(a) for a in (0x1A, 0x12, 0x07)]} for frame in (3, 100)}
+    reads[190] = {20: lambda: run.ring_write(0x05, 0x0001)}
+    reads[disabled_for - 1] = after_pilot(lambda: run.ring_write(0x01, 0xFF))
+    drift_to(run, 2, target, disabled_for, reads)
+    drift = math.degrees(run.far[2].phase + run.common_phase) - start
+    away = channel_degrees(run, 2)
+    if abs(abs(away) - 45) > 2 or abs(drift) < 25:
+        raise ScenarioError(f"column_drift: subcarrier 2 drifted {drift:.1f} degrees to {away:.1f}")
+
+    # it acquires from 45 degrees beside seven locked columns
+    run.frame(hooks={1: lambda: check_enabled(run, 0xFF, 0x04)})
+    while not run.core.correctors[2].locked and run.pilots_seen(2) < 60:
+        run.frame()
+    run.expect_lock([2], DRIFT_LOCK_PILOT)
+    run.frames(8)
+    fails = previous_release_fails(run, [2], "after the drift")
+    undisturbed(run, [s for s in range(8) if s != 2], lock_pilots)
+    run.idle(120)
+    for address in [0x07] + list(range(0x10, 0x20)):
+        run.ring_read(address)
+    run.description = (f"subcarrier 2 off for 200 pilots while a common phase ramp moves its channel phase "
+                       f"by {drift:.1f} degrees to {away:.1f} degrees from a quarter turn, enabled again with "
+                       f"no re-centring (release 1.0 leaves subcarrier {fails} unlocked), and the seven locked "
+                       "columns count no slip or pilot error from a counter clear before the enable on")
+    run.finish(tail=80)
+    return run
+
+
+def lower_sources(run):
+    """Enables in which leaving out one term of the frequency source rule
+    would pick another column: subcarrier 5 comes back as locked column 0
+    leaves, column 0 comes back while disabled, and column 3 comes back while
+    column 0 is acquiring. Subcarriers 3 and 5 leave first."""
+    def source_check(enable, term):
+        def check():
+            force = run.core.cfg.enable
+            locked = sum(1 << j for j in range(8) if run.core.correctors[j].locked)
+            rules = {"model": force & enable & locked, "enable_next": force & locked,
+                     "enable_in_force": enable & locked, "locked": force & enable}
+            lowest = {rule: (mask & -mask).bit_length() - 1 for rule, mask in rules.items()}
+            if lowest["model"] < 0 or lowest[term] == lowest["model"]:
+                raise ScenarioError(f"{run.name}: enables 0x{enable:02x} take the frequency of column "
+                                    f"{lowest['model']} also without {term}")
+        return check
+
+    run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0xD7)))
+    for enable, term in ((0xF6, "enable_next"), (0xF7, "enable_in_force"), (0xFF, "locked")):
+        run.frame(hooks={4: lambda enable=enable: run.ring_write(0x01, enable), 63: source_check(enable, term)})
+    for frame in range(60):
+        if all(corrector.locked for corrector in run.core.correctors):
+            break
+        run.frame()
+    for s, lock_pilot in zip((5, 0, 3), LOWER_SOURCE_LOCK_PILOTS):
+        run.expect_lock([s], lock_pilot)
+    run.frames(4)
+
+
+def run_column_drift_offset():
+    run = Run("column_drift_offset", 112, "")
+    run.previous_release = Core()
+    run.start({0x01: 0xFF, 0x02: 0x32, 0x03: 0x10, 0x04: 0x10}, far_ends(run.rng, freq_spread=0.0))
+    run.frames(11)
+    run.expect_lock(range(8))
+    lock_pilots = [c.lock_pilot for c in run.core.correctors]
+
+    # The common offset with a small step between the subcarriers, so that
+    # the frequency that a column loads shows which column it came from.
+    # Subcarrier 2's own offset brings it back 45 degrees from a quarter turn.
+    offset = 3.6
+    steps = [0.012 * s for s in range(8)]
+    steps[2] = DRIFT_OFFSET_STEP
+    ramp_frames = 16
+    for frame in range(1, ramp_frames + 1):
+        for s, far in enumerate(run.far):
+            far.freq = math.radians((offset + steps[s]) * frame / ramp_frames)
+        run.frame()
+    run.frames(2)
+
+    run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0xFB)))
+    disabled_for = 200
+    for frame in range(disabled_for - 1):
+        hooks = {}
+        if frame in (3, 100):
+            hooks = {30: lambda: [run.ring_read(a) for a in (0x1A, 0x12, 0x07)]}
+        if frame == 190:
+            hooks = {20: lambda: run.ring_write(0x05, 0x0001)}
+        run.frame(hooks=hooks)
+    run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0xFF)))
+    away = channel_degrees(run, 2)
+    if abs(abs(away) - 45) > 3:
+        raise ScenarioError(f"column_drift_offset: subcarrier 2 comes back {away:.1f} degrees from a quarter turn")
+
+    def loaded():
+        check_enabled(run, 0xFF, 0x04)
+        step = (run.core.freq[2] >> 8) * 360 / 65536
+        if abs(step + offset) > 0.2:
+            raise ScenarioError(f"column_drift_offset: subcarrier 2 starts at {step:.2f} degrees per symbol")
+
+    run.frame(hooks={1: loaded})
+    while not run.core.correctors[2].locked and run.pilots_seen(2) < 60:
+        run.frame()
+    run.expect_lock([2], DRIFT_OFFSET_LOCK_PILOT)
+    run.frames(8)
+    fails = previous_release_fails(run, [2], "at the carrier offset")
+    undisturbed(run, [s for s in range(8) if s != 2], lock_pilots)
+    run.idle(120)
+    for address in [0x07] + list(range(0x10, 0x20)):
+        run.ring_read(address)
+    run.settle()
+    lower_sources(run)
+    run.idle(120)
+    for address in [0x07] + list(range(0x10, 0x20)):
+        run.ring_read(address)
+    run.description = ("subcarrier 2 off for 200 pilots at a carrier offset of 3.6 degrees per symbol (plus "
+                       f"0.012 s on subcarrier s, {DRIFT_OFFSET_STEP} on subcarrier 2), enabled again {away:.1f} degrees from a quarter turn with no re-centring "
+                       f"(release 1.0 leaves subcarrier {fails} unlocked), then enables that take the "
+                       "frequency past lower columns")
+    run.finish(tail=80)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "phase_step": run_phase_step,
@@ -1579,6 +2016,12 @@ RUNS = {
     "column_enable": run_column_enable,
     "gaps": run_gaps,
     "ring": run_ring,
+}
+
+ACQUISITION_RUNS = {
+    "acquisition_sweep": run_acquisition_sweep,
+    "column_drift": run_column_drift,
+    "column_drift_offset": run_column_drift_offset,
 }
 
 
@@ -1593,10 +2036,16 @@ def main(argv):
             print(f"unknown release {RELEASE}")
             return 2
     os.makedirs(CASES, exist_ok=True)
-    names = argv or list(RUNS)
+    runs = dict(RUNS)
+    if RELEASE == "1.1":
+        runs.update(ACQUISITION_RUNS)
+    names = argv or list(runs)
     total = 0
     for name in names:
-        run = RUNS[name]()
+        if name not in runs:
+            print(f"no run {name} in release {RELEASE}")
+            return 2
+        run = runs[name]()
         size = sum(os.path.getsize(os.path.join(CASES, f)) for f in os.listdir(CASES)
                    if f.startswith(name + "."))
         total += size

@@ -7,6 +7,7 @@ module cpr_tb;
   localparam int MaxRingCycles = 4096;
   localparam int MaxReference = 64;
   localparam int MaxGateChanges = 64;
+  localparam int MaxAcquisitions = 4;
   localparam int Latency = 132;
   localparam int ReportLimit = 20;
 
@@ -72,6 +73,20 @@ module cpr_tb;
   int    valid_outputs = 0;
   int    departure = -1;
 
+  // Acquisitions timed from the ports: the pilots driven since the enabling
+  // pilot, counted at the first LOCK read response up to the acquisition's
+  // end cycle that shows each lock
+  int    acquisitions = 0;
+  int    acquisition_columns_given = 0;
+  int    acquisition_ends_given = 0;
+  int    acquisition_enable [MaxAcquisitions];
+  int    acquisition_columns [MaxAcquisitions];
+  int    acquisition_end [MaxAcquisitions];
+  int    acquisition_pilots [MaxAcquisitions][8];
+  int    acquisition_next = 0;
+  int    acquisition = -1;
+  int    pilots_since_enable = 0;
+
   // Columns whose clock gate the specification has closed in the current core
   // cycle. No port shows them; tb/cpr_column_clock_check.sv checks them.
   int         core_cycle = 0;
@@ -106,16 +121,36 @@ module cpr_tb;
         "reference_first":  reference_first = value;
         "reference_count":  reference_count = value;
         "gate_changes":     gate_changes = value;
+        "acquisition_enable": begin
+          if (acquisitions < MaxAcquisitions)
+            acquisition_enable[acquisitions] = value;
+          acquisitions++;
+        end
+        "acquisition_columns": begin
+          if (acquisition_columns_given < MaxAcquisitions)
+            acquisition_columns[acquisition_columns_given] = value;
+          acquisition_columns_given++;
+        end
+        "acquisition_end": begin
+          if (acquisition_ends_given < MaxAcquisitions)
+            acquisition_end[acquisition_ends_given] = value;
+          acquisition_ends_given++;
+        end
         default: ;
       endcase
     end
     $fclose(fd);
     if (cycles < 2 || cycles > MaxCycles || ring_cycles < 2 || ring_cycles > MaxRingCycles
-        || reference_count > MaxReference || gate_changes < 1 || gate_changes > MaxGateChanges) begin
-      $display("BENCH FAIL: %s gives %0d core and %0d ring cycles, %0d gate changes", path, cycles,
-               ring_cycles, gate_changes);
+        || reference_count > MaxReference || gate_changes < 1 || gate_changes > MaxGateChanges
+        || acquisitions > MaxAcquisitions || acquisition_columns_given != acquisitions
+        || acquisition_ends_given != acquisitions) begin
+      $display("BENCH FAIL: %s gives %0d core and %0d ring cycles, %0d gate changes, %0d acquisitions",
+               path, cycles, ring_cycles, gate_changes, acquisitions);
       $finish;
     end
+    for (int k = 0; k < MaxAcquisitions; k++)
+      for (int s = 0; s < 8; s++)
+        acquisition_pilots[k][s] = -1;
   endtask
 
   initial begin
@@ -219,6 +254,17 @@ module cpr_tb;
     end
   endtask
 
+  task automatic count_pilots(int n);
+    if (acquisition >= 0 && n == acquisition_end[acquisition])
+      acquisition = -1;
+    if (acquisition_next < acquisitions && n == acquisition_enable[acquisition_next]) begin
+      acquisition = acquisition_next++;
+      pilots_since_enable = 0;
+    end else if (acquisition >= 0 && stimulus[n][2:1] == 2'b11) begin
+      pilots_since_enable++;
+    end
+  endtask
+
   task automatic follow_gates(int n);
     core_cycle = n;
     while (gate_next < gate_changes && int'(gate_case[gate_next][31:8]) <= n) begin
@@ -230,12 +276,14 @@ module cpr_tb;
   initial begin
     wait (loaded);
     drive_core(0);
+    count_pilots(0);
     follow_gates(0);
     for (int n = 1; n < cycles; n++) begin
       @(negedge core_clk);
       check_core(n);
       measure(n);
       drive_core(n);
+      count_pilots(n);
       follow_gates(n);
     end
     @(negedge core_clk);
@@ -267,18 +315,61 @@ module cpr_tb;
     end
   endtask
 
+  task automatic observe_lock();
+    if (acquisition < 0 || ring_out_valid !== 1'b1 || ring_out_data[31:30] !== 2'd2
+        || ring_out_data[29:26] !== 4'd2 || ring_out_data[23:16] !== 8'h07)
+      return;
+    for (int s = 0; s < 8; s++)
+      if (ring_out_data[s] === 1'b1 && acquisition_pilots[acquisition][s] < 0)
+        acquisition_pilots[acquisition][s] = pilots_since_enable;
+  endtask
+
   initial begin
     wait (loaded);
     drive_ring(0);
     for (int r = 1; r < ring_cycles; r++) begin
       @(negedge ring_clk);
       check_ring(r);
+      observe_lock();
       drive_ring(r);
     end
     ring_done = 1'b1;
   end
 
   // figures and verdict
+  task automatic judge_acquisitions();
+    int    worst = 0;
+    int    limit;
+    bit    timed = 1'b1;
+    string line;
+    for (int k = 0; k < acquisitions; k++) begin
+      line = "";
+      for (int s = 0; s < 8; s++) begin
+        if (!acquisition_columns[k][s])
+          continue;
+        line = {line, $sformatf(" %0d", acquisition_pilots[k][s])};
+        if (acquisition_pilots[k][s] < 0) begin
+          errors++;
+          timed = 1'b0;
+          $display("MISMATCH acquisition %0d: subcarrier %0d shows no lock", k + 1, s);
+        end else if (acquisition_pilots[k][s] > worst) begin
+          worst = acquisition_pilots[k][s];
+        end
+      end
+      $display("acquisition %0d from input cycle %0d: pilots to lock%s", k + 1, acquisition_enable[k],
+               line);
+    end
+    if (timed)
+      $display("FIGURE acquisition_pilots %0d", worst);
+    if (!$value$plusargs("acquisition_pilots_max=%d", limit)) begin
+      errors++;
+      $display("MISMATCH no +acquisition_pilots_max given for the acquisition figure");
+    end else if (timed && worst > limit) begin
+      errors++;
+      $display("MISMATCH acquisition takes %0d pilots, more than the %0d allowed", worst, limit);
+    end
+  endtask
+
   initial begin
     wait (loaded);
     wait (core_done && ring_done);
@@ -293,6 +384,8 @@ module cpr_tb;
         $display("FIGURE carrier_loop_cycles %0d", departure);
       end
     end
+    if (acquisitions > 0)
+      judge_acquisitions();
     if (errors > ReportLimit)
       $display("%0d mismatches in all, the first %0d shown", errors, ReportLimit);
     if (errors == 0)

@@ -12,11 +12,21 @@ It takes about 30 s and prints the size of each run. The cases are committed
 with their generator, and the first line of every file says so. Do not edit
 them by hand.
 
-A run is selected with `+test=NAME`. The core clock period comes from
-`+period_ns` (0.888889 by default), and the ring clock runs at 4 ns with its
-edges 222 ps away from the core edges. The bench checks every output in every
-core or ring cycle, except where the model marks a value as not fixed by the
-specification. It prints `BENCH PASS` or `BENCH FAIL` last.
+Release 1.1 has its own cases in `tests/cases/acq/`, computed with the
+model's acquisition detector (`Core(acquisition=True)`). They hold the nine
+runs below again and three more of their own, and take about 80 s:
+
+    python3 model/scenarios.py --release 1.1
+
+Release 1.0's cases do not change with this, and must regenerate byte for
+byte with the first command.
+
+A run is selected with `+test=NAME`, or `+test=acq/NAME` for release 1.1.
+The core clock period comes from `+period_ns` (0.888889 by default), and the
+ring clock runs at 4 ns with its edges 222 ps away from the core edges. The
+bench checks every output in every core or ring cycle, except where the model
+marks a value as not fixed by the specification. It prints `BENCH PASS` or
+`BENCH FAIL` last.
 
 ## Runs
 
@@ -31,6 +41,55 @@ specification. It prints `BENCH PASS` or `BENCH FAIL` last.
 | `column_enable` | 16293 | subcarrier 5 disabled for 16 frames while the other seven are checked (R5) and enabled again with no gap; subcarrier 2 disabled at a pilot with a pilot error, held off for 200 pilots (12,800 symbols) while the other seven are checked and its counters are read three times, then reacquired with its far end 200 pilots further on in its sequence (R1) |
 | `gaps` | 5642 | a carrier offset ramped to 3.6 degrees per symbol, 12 invalid cycles after a symbol, slips in frames with 2, 70 and 63 invalid cycles (R8); on every subcarrier, turns that change on X and on Y in back-to-back frames, in frames with 61 to 66 invalid cycles, and after traffic stops of 100 to 200 cycles |
 | `ring` | 2585 | reads of every register, unmapped addresses, messages for other nodes and responses passing in their slot, back-to-back writes with masked fields and read-only targets, reserved bits, counter reads after the traffic stops, counter clear, configuration written while idle |
+
+## Release 1.1 runs
+
+| run | core cycles | what it covers |
+| --- | --- | --- |
+| `acquisition_sweep` | 7534 | all eight subcarriers enabled together at the reset gains and weights, with far ends 1 + 11.25 *s* degrees past a quarter turn (subcarrier 4 at 46 degrees), then `WEIGHT` = 0x0070 (common weight only), a core reset, and the same from 5.625 + 11.25 (7 - *s*) degrees, every subcarrier locking in both and `FIGURE acquisition_pilots` printed; then every column reset again and held in acquisition while every lane sees both sides of both radius bounds |
+| `column_drift` | 15205 | subcarrier 2 disabled for 200 pilots (12,800 symbols) while a common phase ramp moves its channel phase by 39.7 degrees, to 44.8 degrees from a quarter turn, and enabled again with no re-centring, so that it locks at pilot 10 while the seven locked columns count no slip and no pilot error and keep their lock from a counter clear before the enable to the end |
+| `column_drift_offset` | 17581 | the carrier offset of `gaps` (3.6 degrees per symbol, ramped up over 16 frames) with a step of about 0.012 degrees per symbol from one subcarrier to the next, subcarrier 2 disabled for 200 pilots and enabled again 44.3 degrees from a quarter turn with no re-centring, where it starts from the frequency of column 0 and locks at pilot 9; then enables whose frequency source is not the lowest column |
+
+The `column_enable` run keeps its re-centring. The generator runs release
+1.0's model beside each of the three runs, and refuses a case in which
+release 1.0 locks every subcarrier that the run acquires. Release 1.0 leaves
+subcarriers 2 to 6 and then 1 to 5 unlocked in `acquisition_sweep`, and
+subcarrier 2 in the other two runs. The generator also expects the lock
+pilots of the model, which are listed at the top of the release 1.1 runs in
+`model/scenarios.py`.
+
+`acquisition_pilots` is timed from the ports. After the pilot that enables
+the subcarriers, every pilot is followed by 102 invalid cycles with a read of
+`LOCK` 90 cycles in, when the lock state has been stable for 20 ring cycles.
+The bench counts the pilots that it has driven since the enabling pilot, and
+takes the count at the first read response that shows a subcarrier locked,
+up to the acquisition's end cycle after its last read. The figure is the
+largest count over both acquisitions and all subcarriers.
+The run fails if a subcarrier never shows lock, if the figure exceeds
+`+acquisition_pilots_max=K`, or if that plusarg is missing, and
+`design_acq.json` gives K = 40. The invalid cycles exceed the 63 that a frame
+may hold, so the first symbols of the next frame leave with the previous
+frame's quarter turn, as the model expects.
+
+The radius class of an input symbol only matters in acquisition, and the
+16QAM points with noise never come near its bounds. In the third acquisition
+of `acquisition_sweep` an X pilot error in every pilot keeps all columns
+acquiring, and every other symbol carries radius edges on every lane: for
+each I from -128 to 127 and each bound, the smallest |Q| at which I * I +
+Q * Q reaches the bound and the |Q| below it, and 16 inputs that between
+them show every bit of either square or of their sum stuck at 0 or 1 and
+every bit of either bound inverted (583 inputs a lane). An input waits for a
+phasor at which one of its sign variants gives an acquisition error of 8 or
+more, and a carrier offset of 0.4 degrees per symbol turns the phasors
+meanwhile. All inputs are placed within 22 frames, and the columns then lock
+at pilot 31. That acquisition is left out of the figure.
+
+In `column_drift_offset`, subcarrier 5 is enabled in the pilot that disables
+locked column 0, column 0 is enabled while its corrector still holds its old
+lock, and column 3 is enabled while column 0 acquires. Each takes the
+frequency of column 1, and leaving out one term of the source rule would
+give column 0. The frequency steps between the subcarriers make such a
+choice show at the outputs.
 
 The slicer edges are -33, -32, -1, 0, 31 and 32. In data symbols the edge is
 placed in one component and the other takes a 16QAM level, so that a decision
@@ -95,6 +154,11 @@ pilots, and the replay then checks the pilots of the run itself.
 | `NAME.info` | setting | cycle counts and the measurement windows of the figures |
 | `phase_step.reference.hex` | core cycle | `sym_out_data` with the carrier loop frozen from the step symbol on |
 | `NAME.gates.hex` | change | first core cycle (24 bits), columns whose clock gate is closed from then on (8 bits) |
+
+The `.info` file of `acquisition_sweep` also gives, for each timed
+acquisition, the input cycle of the enabling pilot (`acquisition_enable`),
+the subcarriers that must lock (`acquisition_columns`) and the cycle after
+which no read counts (`acquisition_end`).
 
 The expected flags are, from bit 0: `sym_out_valid`, `sym_out_pilot`,
 `tcorr_valid`, `fec_out_valid`, and the enables that check the symbol
