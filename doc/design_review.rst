@@ -143,3 +143,61 @@ testbench (``tb/cpr_tb.sv``, ``+test=NAME``) unless it says otherwise.
      - Levels of 16 and 48, thresholds 0 and +-32, phasor unity 64, given in
        the port description.
      - every bench run uses these levels
+
+
+Release 1.1
+-----------
+
+Rows R12 to R15 belong to release 1.1, which acquires the carrier from any
+phase. The acquisition runs behind R12 to R14 are in
+``runs/acquisition.rst`` (``acq-study-2``). Test names with ``acq/`` are
+bench runs on release 1.1's cases in ``tests/cases/acq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R12
+     - A subcarrier whose carrier phase starts more than about 19 degrees
+       from a quarter turn, at power-up, after a core reset or after an
+       enable, may never lock. The 16QAM error holds it near 28 or 35
+       degrees, where no pilot slices as an outer point.
+     - high
+     - The acquisition detector: until sequence lock, the phase error comes
+       only from the diagonal points, with sign decisions.
+     - ``acq/acquisition_sweep`` with the figure ``acquisition_pilots``,
+       ``acq/column_drift``; ``runs/acquisition.rst``
+   * - R13
+     - A column enabled again at a carrier offset starts with F at 0 and
+       cannot pull in. At power-up F stays at 0 until the first lock if
+       the carrier mean has no lanes while every column acquires. The
+       power-up bound was then 0.05 degrees per symbol (``acq-study-1``).
+     - high
+     - F loaded at enable from the lowest locked, enabled column. While no
+       column is locked, the carrier mean runs over every enabled column.
+       The power-up offset bound is stated.
+     - ``acq/column_drift_offset``; the power-up offset in the model only
+       (``runs/acquisition.rst``)
+   * - R14
+     - With the own weight off (``WEIGHT`` = 0x0070), two acquiring
+       columns settle at plus and minus 20 degrees. If acquiring columns
+       leave the mean, all eight at power-up give n = 0, which would also
+       stop the timing loop.
+     - high
+     - A fixed own weight while acquiring; a carrier mask of its own,
+       separate from the timing loop's lanes and count, which takes every
+       enabled column while none is locked.
+     - the common-only part of ``acq/acquisition_sweep``;
+       ``runs/acquisition.rst``
+   * - R15
+     - A radius test in S3 lengthens the detector's path.
+     - medium
+     - Radius flag from the input symbol in S0 and S1, one flag per lane
+       carried to S2.
+     - sign-off timing of ``cpr_acq`` and the worst paths of the changed
+       detector in ``runs/eco.rst``

@@ -275,7 +275,10 @@ Registers
      - ``WEIGHT``
      - RW
      - 0x0010
-     - bits 2:0 common weight ``wc``, bits 6:4 own weight ``wo`` (7 = off)
+     - bits 2:0 common weight ``wc``, bits 6:4 own weight ``wo`` (7 =
+       off); in release 1.1 keep ``wo`` below 7 while a subcarrier is
+       enabled beside locked ones at a large carrier offset (see the
+       specification's carrier acquisition)
    * - 0x04
      - ``TIMING_GAIN``
      - RW
@@ -296,7 +299,9 @@ Registers
      - ``LOCK``
      - RO
      - 0x0000
-     - bits 7:0, sequence lock of each subcarrier (from the snapshot)
+     - bits 7:0, sequence lock of each subcarrier (from the snapshot); in
+       release 1.1 an enabled subcarrier whose bit is 0 is acquiring with
+       the diagonal points
    * - 0x10 + *s*
      - ``SLIP_COUNT[s]``
      - RO

@@ -22,6 +22,11 @@ sign-off run (``signoff-2`` in ``runs/``). From then on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
 commit.
 
+Release 1.1 is release 1.0 with carrier acquisition from any phase. Its RTL
+is in ``rtl/acq`` and its reason is the acquisition study
+(``runs/acquisition.rst``). This document covers both levels. Text that
+belongs to release 1.1 alone says so, and everything else holds for both.
+
 Units
 -----
 
@@ -43,7 +48,12 @@ Units
    * - detector
      - ``cpr_detector``
      - 16
-     - 16QAM slicer, phase error, Mueller-Muller timing error
+     - 16QAM slicer, phase error, Mueller-Muller timing error; in release
+       1.1 also the acquisition error
+   * - radius class
+     - ``cpr_radius_class``
+     - 16
+     - release 1.1 only: diagonal-point flag of the input symbol
    * - loop engine
      - ``cpr_loop_engine``
      - 1
@@ -105,13 +115,16 @@ presented at the input in cycle *n* is in stage S*k* in cycle *n* + 1 + *k*.
      - ``sym_in_*`` as captured
    * - S1
      - derotator
-     - the four partial products of each lane
+     - the four partial products of each lane; in release 1.1 also the
+       lane's radius flag
    * - S2
      - derotator
-     - derotated symbol *y* of each lane
+     - derotated symbol *y* of each lane; in release 1.1 also the lane's
+       radius flag
    * - S3
      - detector
-     - phase error *e* and timing error *t* of each lane; pilot decision
+     - phase error *e* and timing error *t* of each lane; pilot decision;
+       in release 1.1 also the acquiring flag ``a_s`` of each subcarrier
    * - S4
      - loop engine
      - masked per-subcarrier sums ``own_s`` and ``tpair_s``, lane count
@@ -143,7 +156,9 @@ A symbol in the input register in cycle *t* changes ``theta_s`` in cycle
 cycles, one less than the 12 that the laser linewidth budget allows. The
 extra stage S8 was added so that the reciprocal multiply and the weighting
 each have a cycle of their own. The bench measures the figure
-``carrier_loop_cycles`` from the ports.
+``carrier_loop_cycles`` from the ports. Release 1.1 keeps the loop at 11
+cycles and 16 symbols per cycle. Its flags travel in registers beside the
+existing stages.
 
 Derotator
 ~~~~~~~~~
@@ -169,6 +184,39 @@ where (yIp, yQp, dIp, dQp) are the symbol and decisions of the previous
 valid symbol of the same lane. They are reset to 0 and are updated in every
 cycle in which S2 holds a valid symbol, after *t* has used them. S3 holds *e*
 and *t*, computed in every cycle, valid or not.
+
+Acquisition detector (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 16QAM error pulls the carrier phase back to a quarter turn only from
+within about 19 degrees, and it has further stable points near 28 and 35
+degrees, where the pilots are no outer points and the column never locks.
+In release 1.1 a subcarrier whose slip corrector is not in sequence lock is
+acquiring (``a_s``), and its detectors use only the eight diagonal points,
+the inner ring (radius 22.6) and the corners (67.9). Their error with sign
+decisions keeps the same sign from 0 to 45 degrees either side of a quarter
+turn, so it pulls back from any phase.
+
+Each lane classes its input symbol (xI, xQ) by radius in S0, before the
+derotator, so the class does not depend on the carrier phase:
+
+| diagonal = (xI * xI + xQ * xQ < 1344) or (xI * xI + xQ * xQ >= 3520)
+
+The bounds lie halfway between the rings (middle ring 50.6). The flag is
+registered into S1 beside the partial products and carried to S2 beside the
+derotated symbol, one flag per lane in each stage. The detector then takes
+
+| e = yQ * dI - yI * dQ   (not acquiring, as in release 1.0)
+| e = yQ * sI - yI * sQ   (acquiring, lane's S2 flag set)
+| e = 0   (acquiring, flag clear)
+
+with sI = 1 for yI >= 0 and -1 for yI < 0, and sQ likewise. ``a_s`` is
+the corrector's lock register in the cycle in which the detector computes,
+so the pilot that completes acquisition still gets the acquisition error,
+and the symbols behind it get the 16QAM error. After a loss of lock the
+column acquires again. The timing error always uses the 16QAM decisions.
+``a_s`` is registered in S3 beside the column's errors and travels down the
+loop pipeline with ``m_s``.
 
 Loop engine
 ~~~~~~~~~~~
@@ -200,6 +248,34 @@ subcarrier's own term, each with a ring-set power-of-two weight:
 ``own_s`` and ``m_s`` travel from S4 to S8 beside the sums. ``E_s`` is in S9,
 and is used only when ``m_s`` is set in S9 (``ev_s``).
 
+In release 1.1 the carrier mean takes the subcarriers of the symbol that
+are in lock, or every enabled subcarrier of the symbol while none of them is.
+Its sum and lane count run over the carrier mask ``c_s``:
+
+| l_s = m_s and not a_s
+| c_s = (any l_s set) ? l_s : m_s
+| sum_c = sum of own_s with c_s set, n_c = 2 * (number of s with c_s)
+| mean = (sum_c * R[n_c] + 2048) >>> 12
+
+At power-up every column acquires, so the mean averages their acquisition
+errors and F learns the common carrier offset before the first lock. From
+the first lock on, the mean takes the locked columns only, and an acquiring
+column no longer moves them. ``sum_t``, ``n`` and ``tmean`` stay over every
+``m_s``, as in release 1.0. Each subcarrier has two weighted errors, one for
+the phase step and one for the frequency step:
+
+| E_s = w(mean, wc) + w(own_s >>> 1, a_s ? 1 : wo)
+| G_s = w(mean, wc) + (a_s ? 0 : w(own_s >>> 1, wo))
+
+An acquiring column thus pulls its phase with its own error at the weight
+shift 1 whatever the ring sets, even with the own term off (wo = 7). Its own
+error stays out of F, so that F moves with the common term alone until
+lock. With wo = 7 nothing would correct an F pulled off during acquisition,
+and the column would drift away from the others once in lock. For a
+subcarrier in lock G_s equals E_s, as in release 1.0. Note that E_s and G_s
+follow ``a_s`` and not ``c_s``, so an acquiring column's own error stays out
+of F also while the mean runs over every column.
+
 Carrier loops
 ~~~~~~~~~~~~~
 
@@ -210,7 +286,8 @@ Each subcarrier has a second-order loop with a 16-bit NCO phase
 | theta_s(k+1) = theta_s(k) + (v0(k) and tag_s(k) ? F_s(k) >>> 8 : 0) - (ev_s(k) ? E_s(k) <<< kp : 0)
 | F_s(k+1) = ev_s(k) ? sat24(F_s(k) - (E_s(k) <<< ki)) : F_s(k)
 
-where v0 and tag_s belong to the symbol in S0 in cycle *k*. The NCO
+where v0 and tag_s belong to the symbol in S0 in cycle *k*. Release 1.1
+takes G_s(k) in place of E_s(k) in the update of F_s. The NCO
 therefore advances by its frequency term once for each valid symbol that
 enters the derotator, and the error corrections apply when they leave the
 loop pipeline. An earlier plan advanced the NCO when errors left the
@@ -223,7 +300,8 @@ The table is a quarter wave of 65 entries, ``T[i] = min(63, floor(64 *
 sin(i * pi / 128) + 0.5))`` for i = 0 to 64. With j = theta[15:8], q =
 j[7:6] and i = j[5:0], ``sin16`` is T[i], T[64 - i], -T[i] and -T[64 - i]
 in quadrants 0 to 3, and ``cos16(theta) = sin16(theta + 0x4000)``. A column
-reset sets theta and F to 0 and the phasor to (63, 0).
+reset sets theta and F to 0 and the phasor to (63, 0). In release 1.1 the
+column reset at an enable loads F instead (see below).
 
 Timing loop
 ~~~~~~~~~~~
@@ -262,6 +340,13 @@ reset values. Its first symbol is the first symbol of the next frame, and it
 joins the sums when that symbol reaches S4, so that no symbol that entered
 before the enable is counted.
 
+In release 1.1 the newly enabled column's F_s is loaded from the lowest
+column *j* that is enabled in the configuration in force and in the new
+one and is in sequence lock, with F_j as it is in the apply cycle *k*
+(before that cycle's update). Without such a column F_s is 0, as after a
+core reset. A column enabled beside locked ones thus starts at their carrier
+offset, and its phase at 0.
+
 When a subcarrier is disabled, its gate stays open until the last tagged
 symbol has left S3, and then closes. The gate is also held open through the
 whole core reset, so every column resets. Lock, slip and pilot-error signals
@@ -273,6 +358,53 @@ The output lanes of subcarrier *s* in cycle *u* are zero unless the
 subcarrier was enabled for every input cycle from *u* - *L* to *u* - 2
 (that is, ``CFG`` enables in cycles *u* - *L* + 1 to *u* - 1). A lane also
 reads zero in every cycle where ``sym_out_valid`` is 0.
+
+Carrier acquisition
+-------------------
+
+A subcarrier acquires when its carrier loop has brought the phase near a
+quarter turn, so that the pilots slice as outer points, and the slip
+corrector has then found the pilot sequence (at the earliest on the 8th
+pilot after the column's reset). Release 1.0 does this from a phase within
+about 18 degrees of a quarter turn. From 21 degrees on, at the reset
+weighting, it locks in no run of ``acq-study-2``, at power-up or after an
+enable.
+
+Release 1.1 meets the following bound. From any carrier phase, at the
+workload's noise (1.2 per component) and laser walk (0.05 degrees per
+symbol), every enabled subcarrier reaches sequence lock within 20 pilots,
+at power-up within a carrier offset of 0.4 degrees per symbol (1.25 MHz at
+1.125 GBd), and after an enable at any offset that the locked columns
+track, with the limit on the common-only weighting given below. Pilots are
+counted from the column's enable. The bench checks the figure
+``acquisition_pilots`` against 20. In ``acq-study-2`` the worst case within
+these bounds was 17 pilots, at power-up at 0.4 degrees per symbol either
+way.
+
+At power-up the carrier mean runs over every enabled column until the first
+one locks, so F learns the common offset from the acquisition errors. The
+measured limit at the reset gains is 0.75 degrees per symbol, where the
+pilots to lock reach 32. Beyond it a further limit appears at the reset
+weighting. Once the first column locks, the mean is that column's error
+alone, and its own term also moves its F. When its F has reached the
+offset, the F of the columns still acquiring can be left short, and the
+proportional path then holds their phase beyond the 17 degrees up to which
+a pilot slices as an outer point. In ``acq-study-2`` one run at -0.8 degrees
+per symbol ended this way, with seven columns 13.6 degrees per frame short
+and 33 to 39 degrees from the quarter turn. After an enable F starts from a
+locked column, and the offset does not matter.
+
+With the own term off (wo = 7, as in ``WEIGHT`` = 0x0070), a column in
+lock corrects its phase and frequency only with the common term, so a
+difference between its F and the others' stays. A newly enabled column
+takes its first frequency step 10 cycles after the apply cycle, when its
+first error reaches S9, and the source's F keeps moving with the common
+term meanwhile. At 3.6 degrees per
+symbol with ki = 3 the difference came to 1.16 to 1.37 degrees per frame in
+``acq-study-2``, and such a column lost lock again in every run after
+reaching it. The power-up rule of the carrier mean does not help here,
+because the locked columns form the carrier mask. The own weight must
+therefore be on while columns are enabled at a large carrier offset.
 
 Cycle-slip corrector
 --------------------

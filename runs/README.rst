@@ -349,6 +349,28 @@ every flop counted as its scan twin, macros aside, unless marked.
      -
      -
 
+   * - ``acq-study-1``
+     - a42bf2c (model)
+     - ``model/acquisition_study.py``, 1,854 model runs: power-up bound 0.05 deg/symbol, N = 16
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - ``acq-study-2``
+     - 8875f2b (model)
+     - ``model/acquisition_study.py``, 2,724 model runs: power-up bound 0.4 deg/symbol, N = 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records: ``synth.rst`` (size, the subcarrier count, merged registers),
 ``place.rst`` (floorplan, placement and slack), ``cts.rst`` (a first clock
 tree, global route and detailed route), ``signoff.rst`` (the whole sign-off

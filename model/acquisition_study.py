@@ -1,0 +1,622 @@
+#!/usr/bin/env python3
+"""Acquisition study of release 1.1 against 1.0 on the model; prints the tables of runs/acquisition.rst."""
+
+import argparse
+import math
+import os
+import random
+import sys
+import time
+import zlib
+from multiprocessing import Pool
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cpr_model import RADIUS_INNER, RADIUS_OUTER, Core, rnd6, sat8, slice_pilot  # noqa: E402
+from scenarios import LEVELS, PILOT_POINTS, FarEnd  # noqa: E402
+
+NOISE = 1.2
+WALK = 0.05
+CAP = 100
+HOLD = 32
+RESET_GAIN = 0x12
+GAPS_GAIN = 0x32
+WEIGHTINGS = {"reset": 0x10, "common": 0x70}
+SMALL_OFFSET = 0.003
+GAPS_OFFSET = 3.6
+BOUND_OFFSETS = (0.1, 0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 0.75, 0.8, 0.9, 1.0, 1.2)
+GAPS_BOUND_OFFSETS = (0.5, 0.75, 1.0, 1.25, 1.5, 2.0)
+BOUND_LINES = (("reset", 1, RESET_GAIN, BOUND_OFFSETS), ("reset", -1, RESET_GAIN, BOUND_OFFSETS),
+               ("common", 1, RESET_GAIN, BOUND_OFFSETS), ("common", -1, RESET_GAIN, BOUND_OFFSETS),
+               ("reset", 1, GAPS_GAIN, GAPS_BOUND_OFFSETS))
+PHASES = list(range(0, 90, 3))
+SPREAD = 2.0
+LOCKED_SPREAD = 6.0
+RAMP_FRAMES = 16
+ENABLED_COLUMN = 0
+SOURCE_COLUMN = 1
+RANDOM_DRAWS = 24
+STATED_OFFSET = 0.4
+EXTRA_DRAWS = (1, 2)
+CURVE_SYMBOLS = 100000
+
+
+# far ends, channel and the core, one frame at a time
+
+class Bench:
+    def __init__(self, case):
+        self.rng = random.Random(case["seed"])
+        self.core = Core(acquisition=case["release"] == "1.1", acquiring_in_mean=case["in_mean"])
+        self.registers = {0x02: case["gain"], 0x03: WEIGHTINGS[case["weighting"]]}
+        self.common = 0.0
+        self.walk = math.radians(WALK)
+        self.far = [FarEnd(self.rng, self.rng.randrange(1, 128), 0.0, 0.0, noise=NOISE) for _ in range(8)]
+        self.lock_trace = [[] for _ in range(8)]
+        self.residual_peak = [0.0] * 8
+        self.after_step = None
+
+    def configure(self, enable):
+        self.core.deliver({**self.registers, 0x01: enable})
+
+    def place(self, s, degrees, offset):
+        far = self.far[s]
+        far.phase = math.radians(degrees) - self.common
+        far.freq = math.radians(offset)
+
+    def residual(self, s):
+        """Carrier phase left after the derotator, in degrees from the nearest quarter turn."""
+        angle = math.degrees(self.far[s].phase + self.common) + self.core.theta[s] * 360 / 65536
+        return (angle + 45) % 90 - 45
+
+    def frame(self, watch=()):
+        rng = self.rng
+        for index in range(64):
+            self.common += rng.gauss(0, self.walk)
+            pilot = index == 63
+            lanes = []
+            for far in self.far:
+                if pilot:
+                    point = PILOT_POINTS[far.pilot_quadrant()]
+                    points = (point, point)
+                else:
+                    points = ((rng.choice(LEVELS), rng.choice(LEVELS)), (rng.choice(LEVELS), rng.choice(LEVELS)))
+                lanes += far.receive(points, self.common)
+            self.core.step(True, pilot, lanes)
+            if self.after_step:
+                self.after_step()
+            for s in watch:
+                self.residual_peak[s] = max(self.residual_peak[s], abs(self.residual(s)))
+            if index == 2:
+                self.note_locks()
+
+    def note_locks(self):
+        # the last pilot has just passed the corrector in S2
+        for s in range(8):
+            corrector = self.core.correctors[s]
+            trace = self.lock_trace[s]
+            if corrector.pilots_seen < len(trace):
+                trace.clear()
+            if corrector.pilots_seen > len(trace):
+                trace.append(corrector.locked)
+
+    def first_lock(self, s):
+        """First pilot (from the column's enable) in sequence lock, and whether lock was lost after it."""
+        trace = self.lock_trace[s]
+        if True not in trace or trace.index(True) >= CAP:
+            return None, False
+        first = trace.index(True)
+        return first + 1, not all(trace[first:])
+
+    def frequency(self, s):
+        """F of column s in degrees per frame."""
+        return self.core.freq[s] / 256 * 360 / 65536 * 64
+
+    def held(self, s, pilots):
+        trace = self.lock_trace[s]
+        return len(trace) >= pilots and all(trace[-pilots:])
+
+
+# scenario (i): every column enabled at the first pilot after the core reset
+
+def power_up(case):
+    bench = Bench(case)
+    rng = bench.rng
+    offset = case["offset"]
+    if offset is None:
+        offset = rng.uniform(-SMALL_OFFSET, SMALL_OFFSET)
+    bench.configure(0xFF)
+    bench.frame()
+    # the enabling pilot is in S0, the columns start with the next symbol
+    for s in range(8):
+        start = rng.uniform(0, 90) if case["independent"] else case["phase"] + rng.uniform(-SPREAD, SPREAD)
+        bench.place(s, start + 90 * rng.randrange(4), offset)
+    while len(bench.lock_trace[0]) < CAP + HOLD:
+        bench.frame()
+        if all(bench.held(s, HOLD) for s in range(8)):
+            break
+    locks = [bench.first_lock(s) for s in range(8)]
+    return {
+        "first": [first for first, _ in locks],
+        "lost": any(lost for _, lost in locks),
+        "frequency_error": [bench.frequency(s) + offset * 64 for s in range(8)],
+        "residual": [bench.residual(s) for s in range(8)],
+    }
+
+
+# scenario (ii): one column enabled beside seven locked ones
+
+def enable_beside(case):
+    bench = Bench(case)
+    rng = bench.rng
+    offset = case["offset"]
+    small = offset is None
+    if small:
+        offset = rng.uniform(-SMALL_OFFSET, SMALL_OFFSET)
+    others = [s for s in range(8) if s != ENABLED_COLUMN]
+    bench.configure(0xFF & ~(1 << ENABLED_COLUMN))
+    bench.frame()
+    for s in range(8):
+        bench.place(s, 90 * rng.randrange(4) + rng.uniform(-LOCKED_SPREAD, LOCKED_SPREAD), offset if small else 0.0)
+    for _ in range(12):
+        bench.frame()
+
+    # a large offset is reached by a ramp after lock, as in the gaps case
+    if not small:
+        for frame in range(1, RAMP_FRAMES + 1):
+            for far in bench.far:
+                far.freq = math.radians(offset * frame / RAMP_FRAMES)
+            bench.frame()
+    bench.frame()
+    if not all(bench.held(s, 4) for s in others):
+        return {"setup": False}
+    slips = sum(bench.core.slip_count[s] for s in others)
+    seen = [len(bench.lock_trace[s]) for s in others]
+
+    # the last pilot is in S0 now, so the set applies with the next symbol
+    bench.configure(0xFF)
+    bench.place(ENABLED_COLUMN, case["phase"], offset)
+    bench.residual_peak = [0.0] * 8
+    start = {"loaded": bench.core.freq[SOURCE_COLUMN], "cycles": 0, "first": None}
+
+    def first_update():
+        start["cycles"] += 1
+        if start["first"] is None and bench.core.s9[1][ENABLED_COLUMN]:
+            start["first"] = bench.core.freq[SOURCE_COLUMN]
+            bench.after_step = None
+
+    bench.after_step = first_update
+    while len(bench.lock_trace[ENABLED_COLUMN]) < CAP + HOLD:
+        bench.frame(watch=others)
+        if bench.held(ENABLED_COLUMN, HOLD):
+            break
+    first, lost = bench.first_lock(ENABLED_COLUMN)
+    core = bench.core
+    return {
+        "setup": True,
+        "first": [first],
+        "lost": lost,
+        "slips": sum(core.slip_count[s] for s in others) - slips,
+        "others_lost": sum(not all(bench.lock_trace[s][count:]) for s, count in zip(others, seen)),
+        "peak": max(bench.residual_peak[s] for s in others),
+        "drift": bench.frequency(ENABLED_COLUMN) - bench.frequency(SOURCE_COLUMN),
+        "missed": (start["first"] - start["loaded"]) / 256 * 360 / 65536 * 64,
+        "missed_raw": start["first"] - start["loaded"],
+        "wait": start["cycles"],
+    }
+
+
+def run_case(case):
+    return (power_up if case["scenario"] == "power_up" else enable_beside)(case)
+
+
+def make_case(scenario, release, weighting, phase, offset, gain=None, in_mean=False, independent=False, draw=0):
+    if gain is None:
+        gain = GAPS_GAIN if offset == GAPS_OFFSET else RESET_GAIN
+    # the same far ends, noise and walk for both releases and weightings
+    seed = zlib.crc32(repr((scenario, phase, offset, independent, draw)).encode())
+    return {"scenario": scenario, "release": release, "weighting": weighting, "phase": phase,
+            "offset": offset, "gain": gain, "in_mean": in_mean, "independent": independent, "seed": seed}
+
+
+def key(case):
+    return tuple(sorted(case.items()))
+
+
+# detector error against phase, from the model's arithmetic on whole vectors
+
+def detector_errors(degrees, noise, symbols):
+    rng = np.random.default_rng(11)
+    levels = np.array(LEVELS)
+    if noise:
+        xi, xq = rng.choice(levels, symbols), rng.choice(levels, symbols)
+        ni, nq = rng.normal(0, noise, symbols), rng.normal(0, noise, symbols)
+    else:
+        xi, xq = np.repeat(levels, 4), np.tile(levels, 4)
+        ni = nq = np.zeros(16)
+
+    def round6(a):
+        return np.where(a >= 0, (a + 32) >> 6, -((-a + 32) >> 6))
+
+    def decide(y):
+        return np.where(y >= 32, 3, np.where(y >= 0, 1, np.where(y >= -32, -1, -3)))
+
+    rows = []
+    wrong = 0
+    for angle in degrees:
+        c, s = math.cos(math.radians(angle)), math.sin(math.radians(angle))
+        ri = np.clip(np.round(xi * c - xq * s + ni), -128, 127).astype(np.int64)
+        rq = np.clip(np.round(xi * s + xq * c + nq), -128, 127).astype(np.int64)
+        # the phasor at theta = 0 is (63, 0)
+        yi, yq = np.clip(round6(ri * 63), -128, 127), np.clip(round6(rq * 63), -128, 127)
+        qam = yq * decide(yi) - yi * decide(yq)
+        r2 = ri * ri + rq * rq
+        diagonal = (r2 < RADIUS_INNER) | (r2 >= RADIUS_OUTER)
+        wrong += int(np.count_nonzero(diagonal != (np.abs(xi) == np.abs(xq))))
+        acquisition = np.where(diagonal, yq * np.where(yi >= 0, 1, -1) - yi * np.where(yq >= 0, 1, -1), 0)
+        rows.append((angle, qam.mean(), acquisition.mean()))
+    return rows, wrong, len(degrees) * len(xi)
+
+
+def zeros(rows, column):
+    """Zero crossings of one curve as (degrees, stable), by linear interpolation."""
+    found = []
+    for (a0, *v0), (a1, *v1) in zip(rows, rows[1:]):
+        e0, e1 = v0[column], v1[column]
+        if e0 == 0 and a0 == rows[0][0]:
+            found.append((a0, True))
+        elif (e0 < 0 <= e1) or (e0 > 0 >= e1):
+            found.append((a0 + (a1 - a0) * e0 / (e0 - e1), e1 > e0))
+    return found
+
+
+def outer_pilot_limit():
+    """Largest rotation (0.05 degree steps) at which the noiseless pilot (48, 48) still slices as an outer point."""
+    angle = 0.0
+    while True:
+        c, s = math.cos(math.radians(angle + 0.05)), math.sin(math.radians(angle + 0.05))
+        x = (round(48 * c - 48 * s), round(48 * s + 48 * c))
+        if slice_pilot(*(sat8(rnd6(v * 63)) for v in x)) != 0:
+            return angle
+        angle += 0.05
+
+
+# radius classes: exact misclassification over the integer grid
+
+def cell_probability(centre, value):
+    scale = NOISE * math.sqrt(2)
+    low, high = value - 0.5 - centre, value + 0.5 - centre
+    if low > 0:
+        return 0.5 * (math.erfc(low / scale) - math.erfc(high / scale))
+    if high < 0:
+        return 0.5 * (math.erfc(-high / scale) - math.erfc(-low / scale))
+    return 1 - 0.5 * math.erfc(-low / scale) - 0.5 * math.erfc(high / scale)
+
+
+def misclassified(point, angle, gain=1.0, inner=RADIUS_INNER, outer=RADIUS_OUTER):
+    c, s = math.cos(math.radians(angle)), math.sin(math.radians(angle))
+    ci, cq = gain * (point[0] * c - point[1] * s), gain * (point[0] * s + point[1] * c)
+    diagonal = abs(point[0]) == abs(point[1])
+    total = 0.0
+    for a in range(int(ci) - 16, int(ci) + 17):
+        pa = cell_probability(ci, a)
+        for b in range(int(cq) - 16, int(cq) + 17):
+            r2 = a * a + b * b
+            if (r2 < inner or r2 >= outer) != diagonal:
+                total += pa * cell_probability(cq, b)
+    return total
+
+
+RING_POINTS = (("inner", (16, 16)), ("middle", (48, 16)), ("corner", (48, 48)))
+
+
+def worst_misclassification(point, gain=1.0, inner=RADIUS_INNER, outer=RADIUS_OUTER, step=9):
+    return max(misclassified(point, angle, gain, inner, outer) for angle in range(0, 90, step))
+
+
+def gain_window(limit=1e-6, inner=RADIUS_INNER, outer=RADIUS_OUTER):
+    """Gain range (0.005 steps) over which every ring stays below limit."""
+    def fine(gain):
+        return all(worst_misclassification(point, gain, inner, outer) < limit for _, point in RING_POINTS)
+
+    low = high = 1.0
+    while fine(low - 0.005):
+        low -= 0.005
+    while fine(high + 0.005):
+        high += 0.005
+    return low, high
+
+
+# tables
+
+def table(header, rows):
+    """reStructuredText simple table; header is a list of lines, each a list of cells."""
+    lines = header + rows
+    widths = [max(len(str(line[k])) for line in lines) for k in range(len(lines[0]))]
+    rule = "  ".join("=" * w for w in widths)
+
+    def text(line):
+        return "  ".join(str(v).ljust(w) for v, w in zip(line, widths)).rstrip()
+
+    return "\n".join([rule] + [text(line) for line in header] + [rule] + [text(line) for line in rows] + [rule])
+
+
+def cell(result):
+    if not result.get("setup", True):
+        return "setup"
+    locked = [first for first in result["first"] if first is not None]
+    if len(locked) == len(result["first"]):
+        text = str(max(locked))
+    elif locked:
+        text = f"{len(locked)}/{len(result['first'])}"
+    else:
+        text = "none"
+    return text + ("x" if result["lost"] else "")
+
+
+def pilots(result):
+    if not result.get("setup", True) or None in result["first"]:
+        return None
+    return max(result["first"])
+
+
+def pull_in_range(results):
+    """Largest distance from a quarter turn (on the phase grid) within which every run locks and holds."""
+    distance = {phase: min(phase, 90 - phase) for phase in PHASES}
+    bad = [distance[phase] for phase, result in results if pilots(result) is None or result["lost"]]
+    limit = min(bad) if bad else 46
+    inside = [distance[phase] for phase in PHASES if distance[phase] < limit]
+    return max(inside) if inside else None
+
+
+def offset_label(offset):
+    return "small" if offset is None else f"{offset:g}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--processes", type=int, default=4)
+    arguments = parser.parse_args()
+    began = time.time()
+
+    sweep_offsets = (None, GAPS_OFFSET)
+    columns = [(weighting, offset, release) for weighting in WEIGHTINGS for offset in sweep_offsets
+               for release in ("1.0", "1.1")]
+    cases = []
+    for scenario in ("power_up", "enable"):
+        for weighting, offset, release in columns:
+            cases += [make_case(scenario, release, weighting, phase, offset) for phase in PHASES]
+    for weighting, sign, gain, offsets in BOUND_LINES:
+        for offset in offsets:
+            cases += [make_case("power_up", "1.1", weighting, phase, sign * offset, gain=gain) for phase in PHASES]
+    for release in ("1.0", "1.1"):
+        for weighting in WEIGHTINGS:
+            cases += [make_case("power_up", release, weighting, draw, None, independent=True)
+                      for draw in range(RANDOM_DRAWS)]
+    for weighting in WEIGHTINGS:
+        cases += [make_case("power_up", "1.1", weighting, phase, None, in_mean=True) for phase in PHASES]
+        cases += [make_case("power_up", "1.1", weighting, draw, None, in_mean=True, independent=True)
+                  for draw in range(RANDOM_DRAWS)]
+        for offset in sweep_offsets:
+            cases += [make_case("enable", "1.1", weighting, phase, offset, in_mean=True) for phase in PHASES]
+
+    extra = []
+    for draw in EXTRA_DRAWS:
+        for scenario, offset in (("power_up", None), ("power_up", STATED_OFFSET), ("power_up", -STATED_OFFSET),
+                                 ("enable", None), ("enable", GAPS_OFFSET)):
+            extra.append((f"{scenario} reset {offset_label(offset)}, draw {draw}",
+                          [make_case(scenario, "1.1", "reset", phase, offset, draw=draw) for phase in PHASES]))
+    for _, group in extra:
+        cases += group
+
+    with Pool(arguments.processes) as pool:
+        curve_job = pool.apply_async(detector_errors, ([a / 4 for a in range(0, 361)], NOISE, CURVE_SYMBOLS))
+        clean_job = pool.apply_async(detector_errors, ([a / 20 for a in range(0, 1801)], 0, 0))
+        ring_jobs = [pool.apply_async(worst_misclassification, (point, 1.0, RADIUS_INNER, RADIUS_OUTER, 1))
+                     for _, point in RING_POINTS]
+        window_jobs = [pool.apply_async(gain_window, (1e-6, RADIUS_INNER, outer)) for outer in (RADIUS_OUTER, 3456)]
+        outcomes = pool.map(run_case, cases, chunksize=1)
+        curve, wrong, classified = curve_job.get()
+        clean, _, _ = clean_job.get()
+        rings = [job.get() for job in ring_jobs]
+        windows = [job.get() for job in window_jobs]
+    found = {key(case): result for case, result in zip(cases, outcomes)}
+
+    def result(*arguments, **options):
+        return found[key(make_case(*arguments, **options))]
+
+    out = []
+    emit = out.append
+    emit("Tables written by model/acquisition_study.py (cap %d pilots, lock held for %d pilots)." % (CAP, HOLD))
+
+    # error curves
+    emit("\nError curve: mean phase error per lane of data symbols against carrier phase (degrees), "
+         "odd about 45 degrees\n")
+    clean_at = {row[0]: row for row in clean}
+    rows = []
+    for angle in range(0, 46, 5):
+        noisy = curve[angle * 4]
+        rows.append([angle, "%.1f" % clean_at[angle][1], "%.1f" % noisy[1], "%.1f" % noisy[2]])
+    emit(table([["phase", "16QAM, no noise", "16QAM, noise 1.2", "acquisition, noise 1.2"]], rows))
+    for name, rows_of, column in (("16QAM, no noise", clean, 0), ("16QAM, noise 1.2", curve, 0),
+                                  ("acquisition, noise 1.2", curve, 1)):
+        marks = ", ".join("%.1f %s" % (angle, "stable" if stable else "unstable")
+                          for angle, stable in zeros(rows_of, column))
+        emit(f"\nzeros of {name}: {marks}")
+    inside = [row[2] for row in curve if 0 < row[0] < 45]
+    emit("acquisition curve from 0.25 to 44.75 degrees: %s, smallest %.2f" %
+         ("all positive" if min(inside) > 0 else "changes sign", min(inside)))
+    emit("slope at 0 (per degree): 16QAM %.2f, acquisition %.2f" % (curve[4][1], curve[4][2]))
+    emit("noiseless pilot (48, 48) slices as an outer point up to %.2f degrees" % outer_pilot_limit())
+
+    # radius classes
+    emit("\nRadius classes (r2 < %d or r2 >= %d is diagonal), noise %.1f, worst over phase in 1 degree steps\n"
+         % (RADIUS_INNER, RADIUS_OUTER, NOISE))
+    emit(table([["ring", "point", "r2", "worst misclassification"]],
+               [[name, str(point), point[0] ** 2 + point[1] ** 2, "%.1e" % worst]
+                for (name, point), worst in zip(RING_POINTS, rings)]))
+    emit(f"\nmisclassified in the curve's samples: {wrong} of {classified}")
+    for outer, (low, high) in zip((RADIUS_OUTER, 3456), windows):
+        emit("gain window with every ring below 1e-6 (phase in 9 degree steps), bounds %d and %d: %.3f to %.3f"
+             % (RADIUS_INNER, outer, low, high))
+
+    # pull-in
+    names = {"power_up": "(i) all eight columns from the core reset", "enable": "(ii) one column beside seven locked"}
+    for scenario in ("power_up", "enable"):
+        emit(f"\nPull-in, scenario {names[scenario]}: pilots to lock\n")
+        header = [["phase"] + [w for w, _, _ in columns],
+                  [""] + [offset_label(o) for _, o, _ in columns],
+                  [""] + [r for _, _, r in columns]]
+        rows = [[phase] + [cell(result(scenario, r, w, phase, o)) for w, o, r in columns] for phase in PHASES]
+        emit(table(header, rows))
+        ranges = []
+        for w, o, r in columns:
+            limit = pull_in_range([(phase, result(scenario, r, w, phase, o)) for phase in PHASES])
+            ranges.append(f"{w} {offset_label(o)} {r}: " + ("none" if limit is None else f"{limit} deg"))
+        emit("\npull-in range (every phase within it locks and holds): " + "; ".join(ranges))
+        if scenario == "enable":
+            for w, o, r in columns:
+                runs = [result(scenario, r, w, phase, o) for phase in PHASES]
+                runs = [run for run in runs if run["setup"]]
+                emit(f"locked columns, {w} {offset_label(o)} {r}: slips {sum(run['slips'] for run in runs)}, "
+                     f"runs with a lock lost {sum(run['others_lost'] > 0 for run in runs)} of {len(runs)}, "
+                     f"peak residual {max(run['peak'] for run in runs):.1f} deg")
+
+    # F left in the enabled column
+    emit("\nEnabled column's frequency against the locked column 1 at the end of the run, "
+         "small offset (degrees per frame)\n")
+    picked = (0, 15, 30, 45)
+    emit(table([["weighting", "release"] + [f"{p} deg" for p in picked]],
+               [[w, r] + ["%.2f" % result("enable", r, w, p, None)["drift"] for p in picked]
+                for w in WEIGHTINGS for r in ("1.0", "1.1")]))
+
+    # common frequency steps missed by the enabled column
+    emit("\nRelease 1.1, column 1's F change from the apply cycle to column 0's first update "
+         "(cycles, degrees per frame), and column 0's F against column 1's at the end of the run\n")
+    rows = []
+    for w in WEIGHTINGS:
+        for o in sweep_offsets:
+            for p in picked:
+                run = result("enable", "1.1", w, p, o)
+                if run["setup"]:
+                    rows.append([w, offset_label(o), p, run["wait"], run["missed_raw"], "%.2f" % run["missed"],
+                                 "%.2f" % run["drift"], cell(run)])
+    emit(table([["weighting", "offset", "phase", "cycles", "F change", "deg/frame", "end difference", "pilots"]],
+               rows))
+
+    # power-up offset bound
+    emit("\nPower-up carrier offset, release 1.1, scenario (i): worst pilots to lock over %d phases\n" % len(PHASES))
+    for weighting, sign, gain, offsets in BOUND_LINES:
+        emit(f"\n{weighting} weighting, 0x02 = 0x{gain:02X}, offset {'+' if sign > 0 else '-'}\n")
+        rows = []
+        reached, broken = None, False
+        for offset in offsets:
+            runs = [result("power_up", "1.1", weighting, phase, sign * offset, gain=gain) for phase in PHASES]
+            failed = sum(pilots(run) is None or run["lost"] for run in runs)
+            worst = max((pilots(run) for run in runs if pilots(run) is not None), default="-")
+            broken |= failed > 0
+            if not broken:
+                reached = offset
+            rows.append([offset, len(runs) - failed, failed, worst])
+        emit(table([["offset (deg/symbol)", "phases held", "phases failed", "worst pilots"]], rows))
+        emit(f"every phase locks up to: {reached}")
+
+    # power-up runs in which some columns locked and the others never did
+    emit("\nPower-up offset runs in which some columns locked and others did not: F error of the locked "
+         "and of the unlocked columns (degrees per frame) and the unlocked columns' phase from the quarter turn, "
+         "at the end of the run\n")
+    def spread(values):
+        return "%.1f to %.1f" % (min(values), max(values)) if values else "-"
+
+    rows = []
+    unlocked_all = 0
+    for weighting, sign, gain, offsets in BOUND_LINES:
+        for offset in offsets:
+            for phase in PHASES:
+                run = result("power_up", "1.1", weighting, phase, sign * offset, gain=gain)
+                if pilots(run) is not None and not run["lost"]:
+                    continue
+                if all(first is None for first in run["first"]):
+                    unlocked_all += 1
+                    continue
+                inside = [s for s in range(8) if run["first"][s] is not None]
+                outside = [s for s in range(8) if run["first"][s] is None]
+                rows.append([weighting, f"0x{gain:02X}", f"{sign * offset:g}", phase, cell(run),
+                             min(f for f in run["first"] if f is not None),
+                             "%.1f" % max(abs(run["frequency_error"][s]) for s in inside),
+                             spread([run["frequency_error"][s] for s in outside]),
+                             spread([run["residual"][s] for s in outside])])
+    if rows:
+        emit(table([["weighting", "gain", "offset", "phase", "result", "first lock", "locked F error",
+                     "unlocked F error", "unlocked phase"]], rows))
+    emit(f"failed runs with no column locked by pilot {CAP}: {unlocked_all}")
+
+    # independent phases
+    emit("\nPower-up with independent random phases per column, small offset, %d draws\n" % RANDOM_DRAWS)
+    rows = []
+    for release in ("1.0", "1.1"):
+        for weighting in WEIGHTINGS:
+            for in_mean in ((False, True) if release == "1.1" else (False,)):
+                runs = [result("power_up", release, weighting, draw, None, in_mean=in_mean, independent=True)
+                        for draw in range(RANDOM_DRAWS)]
+                held = [run for run in runs if pilots(run) is not None and not run["lost"]]
+                worst = max((pilots(run) for run in runs if pilots(run) is not None), default="-")
+                rows.append([release + (" in mean" if in_mean else ""), weighting, len(held),
+                             sum(pilots(run) is not None and run["lost"] for run in runs), worst])
+    emit(table([["release", "weighting", "all lock and hold", "lock, then lost", "worst pilots"]], rows))
+
+    # acquiring columns in the carrier mean
+    emit("\nRelease 1.1 with acquiring columns kept out of (out) or put into (in) the carrier mean\n")
+    rows = []
+    for scenario in ("power_up", "enable"):
+        for weighting in WEIGHTINGS:
+            for offset in (sweep_offsets if scenario == "enable" else (None,)):
+                row = [scenario, weighting, offset_label(offset)]
+                for in_mean in (False, True):
+                    runs = [result(scenario, "1.1", weighting, phase, offset, in_mean=in_mean) for phase in PHASES]
+                    runs = [run for run in runs if run.get("setup", True)]
+                    locked = [pilots(run) for run in runs if pilots(run) is not None and not run["lost"]]
+                    row.append(f"{len(locked)}/{len(runs)}, {max(locked, default='-')}")
+                    if scenario == "enable":
+                        at45 = result(scenario, "1.1", weighting, 45, offset, in_mean=in_mean)
+                        row.append("%d, %d, %.1f, %.1f" % (sum(run["slips"] for run in runs),
+                                                           sum(run["others_lost"] > 0 for run in runs),
+                                                           max(run["peak"] for run in runs), at45["peak"]))
+                    else:
+                        row.append("")
+                rows.append(row)
+    emit(table([["scenario", "weighting", "offset", "out: held, worst", "out: locked columns",
+                 "in: held, worst", "in: locked columns"]], rows))
+    emit("locked columns: slips, runs with a lock lost, peak residual over all phases, peak residual at 45 deg")
+
+    # N
+    groups = []
+    for scenario in ("power_up", "enable"):
+        for weighting in WEIGHTINGS:
+            for offset in sweep_offsets:
+                groups.append((f"{scenario} {weighting} {offset_label(offset)}",
+                               [result(scenario, "1.1", weighting, phase, offset) for phase in PHASES]))
+    for weighting, sign, gain, offsets in BOUND_LINES:
+        for offset in offsets:
+            if offset <= STATED_OFFSET:
+                groups.append((f"power_up {weighting} 0x{gain:02X} {sign * offset:g}",
+                               [result("power_up", "1.1", weighting, phase, sign * offset, gain=gain)
+                                for phase in PHASES]))
+    for name, group in extra:
+        groups.append((name, [found[key(case)] for case in group]))
+    emit("\nRelease 1.1, worst pilots to lock among runs that lock (held / lost afterwards)\n")
+    rows = []
+    for name, runs in groups:
+        held = [pilots(run) for run in runs if pilots(run) is not None and not run["lost"]]
+        lost = [pilots(run) for run in runs if pilots(run) is not None and run["lost"]]
+        rows.append([name, len(held), max(held, default="-"), len(lost), max(lost, default="-")])
+    emit(table([["runs", "held", "worst held", "lost", "worst lost"]], rows))
+
+    emit("\n%d model runs, %.0f s with %d processes" % (len(cases), time.time() - began, arguments.processes))
+    print("\n".join(out))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -67,7 +67,7 @@ up to the acquisition's end cycle after its last read. The figure is the
 largest count over both acquisitions and all subcarriers.
 The run fails if a subcarrier never shows lock, if the figure exceeds
 `+acquisition_pilots_max=K`, or if that plusarg is missing, and
-`design_acq.json` gives K = 40. The invalid cycles exceed the 63 that a frame
+`design_acq.json` gives K = 20, the specification's bound N. The invalid cycles exceed the 63 that a frame
 may hold, so the first symbols of the next frame leave with the previous
 frame's quarter turn, as the model expects.
 
