@@ -7,7 +7,10 @@ ACQ_WORK = $(CURDIR)/build/flow-acq
 ACQ_RESULTS = $(ACQ_WORK)/results/asap7/cpr
 ACQ_CONFIG = signoff/cpr_acq.toml
 ACQ_VIEWS = build/views-acq
-ACQ_MAKE = $(MAKE) --no-print-directory FLOW_WORK=$(ACQ_WORK) CPR_RELEASE=1.1
+# The level is built at a thread count of its own, so that it repeats exactly
+# when make signoff runs it beside release 1.0's chains
+ACQ_CORES = 6
+ACQ_MAKE = $(MAKE) --no-print-directory FLOW_WORK=$(ACQ_WORK) CPR_RELEASE=1.1 FLOW_CORES=$(ACQ_CORES)
 
 .PHONY: acq-vectors acq-bench acq-function acq-fourstate acq-final acq-leakage acq-views acq-views-commit \
 	acq-signoff acq-signoff-checks acq-record acq-place
