@@ -181,8 +181,9 @@ bench runs on release 1.1's cases in ``tests/cases/acq``.
      - F loaded at enable from the lowest locked, enabled column. While no
        column is locked, the carrier mean runs over every enabled column.
        The power-up offset bound is stated.
-     - ``acq/column_drift_offset``; the power-up offset in the model only
-       (``runs/acquisition.rst``)
+     - ``acq/column_drift_offset``; ``acq/acquisition_sweep`` at +0.3 and
+       -0.3 degrees per symbol from power-up (13 pilots); the bound of 0.4
+       in the model study (``runs/acquisition.rst``)
    * - R14
      - With the own weight off (``WEIGHT`` = 0x0070), two acquiring
        columns settle at plus and minus 20 degrees. If acquiring columns

@@ -1595,11 +1595,15 @@ POLL_TAIL = 12
 
 # pilots from the enable to the lock of each subcarrier in the model, which
 # the acquisition cases expect
-SWEEP_LOCK_PILOTS = ((8, 8, 9, 10, 10, 9, 8, 8), (8, 8, 9, 10, 10, 9, 8, 8))
-RADIUS_EDGE_LOCK_PILOTS = (31, 31, 31, 31, 31, 31, 31, 31)
+SWEEP_LOCK_PILOTS = ((11, 13, 12, 13, 8, 8, 8, 8), (12, 13, 13, 9, 8, 8, 8, 11))
+RADIUS_EDGE_LOCK_PILOTS = (30, 30, 30, 30, 30, 30, 30, 30)
 DRIFT_LOCK_PILOT = 10
 DRIFT_OFFSET_LOCK_PILOT = 9
 LOWER_SOURCE_LOCK_PILOTS = (10, 8, 8)
+
+# common carrier offsets of the two timed acquisitions of acquisition_sweep,
+# degrees per symbol
+SWEEP_OFFSETS = (0.3, -0.3)
 
 # own offset of subcarrier 2 in column_drift_offset, degrees per symbol
 DRIFT_OFFSET_STEP = 0.027
@@ -1794,15 +1798,19 @@ def run_acquisition_sweep():
     run.previous_release = Core()
     quarter = [90 * run.rng.randrange(4) for _ in range(8)]
     ends = far_ends(run.rng, turns=[(0, s % 4) for s in range(8)])
+    small_offsets = [far.freq for far in ends]
+
+    # far-end phases as at the enabling pilot, 64 symbols on
     for s, far in enumerate(ends):
-        far.phase = math.radians(quarter[s] + 11.25 * s + 1.0)
+        far.freq = math.radians(SWEEP_OFFSETS[0])
+        far.phase = math.radians(quarter[s] + 11.25 * s + 1.0 - 64 * SWEEP_OFFSETS[0])
     run.start({0x01: 0xFF}, ends)
     polled_acquisition(run, range(8), SWEEP_LOCK_PILOTS[0])
     first_fails = previous_release_fails(run, range(8), "in the first sweep")
     run.frames(4)
 
     # common-only weighting, a core reset, and the sweep again at the phases
-    # half way between the first ones, in reverse order
+    # half way between the first ones, in reverse order and at the other offset
     run.frame(hooks=after_pilot(lambda: run.ring_write(0x03, 0x70)))
     run.frames(2)
     run.idle(20)
@@ -1812,7 +1820,10 @@ def run_acquisition_sweep():
     run.idle(4)
     ready = max(deliver for _, deliver, _ in run.windows)
     run.idle(max(0, ready - 40 - run.cycle))
-    set_channel_phases(run, {s: quarter[7 - s] + 11.25 * (7 - s) + 5.625 for s in range(8)})
+    for far in run.far:
+        far.freq = math.radians(SWEEP_OFFSETS[1])
+    set_channel_phases(run, {s: quarter[7 - s] + 11.25 * (7 - s) + 5.625 - 64 * SWEEP_OFFSETS[1]
+                             for s in range(8)})
     polled_acquisition(run, range(8), SWEEP_LOCK_PILOTS[1])
     if run.core.cfg.wc != 0 or run.core.cfg.wo != 7:
         raise ScenarioError("acquisition_sweep: the second sweep runs without the common-only weighting")
@@ -1827,7 +1838,6 @@ def run_acquisition_sweep():
     run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0xFF)))
     run.frame(hooks={1: lambda: check_enabled(run, 0xFF, 0xFF)})
     edges = RadiusEdges(run)
-    frequencies = [far.freq for far in run.far]
     for far in run.far:
         far.freq = math.radians(RADIUS_EDGE_OFFSET)
     x_errors = {s: (0,) for s in range(8)}
@@ -1837,7 +1847,7 @@ def run_acquisition_sweep():
         run.frame(errors=x_errors, hooks={index: edges.place for index in range(1, 62, 2)})
     if not edges.done():
         raise ScenarioError(f"acquisition_sweep: {sum(map(len, edges.pending))} radius edges left")
-    for far, frequency in zip(run.far, frequencies):
+    for far, frequency in zip(run.far, small_offsets):
         far.freq = frequency
     for frame in range(60):
         if all(corrector.locked for corrector in run.core.correctors):
@@ -1849,9 +1859,10 @@ def run_acquisition_sweep():
     run.idle(120)
     for address in [0x07] + list(range(0x10, 0x20)):
         run.ring_read(address)
-    run.description = ("acquisition from far-end phases 1 + 11.25 s degrees past a quarter turn at the "
-                       "reset settings, and after a core reset from 5.625 + 11.25 (7 - s) degrees with "
-                       "WEIGHT 0x0070 (release 1.0 leaves subcarriers "
+    run.description = (f"acquisition at a common carrier offset of {SWEEP_OFFSETS[0]:+} degrees per symbol "
+                       "from far-end phases 1 + 11.25 s degrees past a quarter turn at the reset settings, "
+                       f"and after a core reset at {SWEEP_OFFSETS[1]:+} degrees per symbol from "
+                       "5.625 + 11.25 (7 - s) degrees with WEIGHT 0x0070 (release 1.0 leaves subcarriers "
                        f"{first_fails} and {second_fails} unlocked), FIGURE acquisition_pilots, then inputs "
                        "on the edges of the radius classes")
     run.finish(tail=80)

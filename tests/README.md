@@ -46,17 +46,24 @@ marks a value as not fixed by the specification. It prints `BENCH PASS` or
 
 | run | core cycles | what it covers |
 | --- | --- | --- |
-| `acquisition_sweep` | 7534 | all eight subcarriers enabled together at the reset gains and weights, with far ends 1 + 11.25 *s* degrees past a quarter turn (subcarrier 4 at 46 degrees), then `WEIGHT` = 0x0070 (common weight only), a core reset, and the same from 5.625 + 11.25 (7 - *s*) degrees, every subcarrier locking in both and `FIGURE acquisition_pilots` printed; then every column reset again and held in acquisition while every lane sees both sides of both radius bounds |
+| `acquisition_sweep` | 8466 | all eight subcarriers enabled together at the reset gains and weights and a common carrier offset of +0.3 degrees per symbol, with far ends 1 + 11.25 *s* degrees past a quarter turn at the enabling pilot (subcarrier 4 at 46 degrees), then `WEIGHT` = 0x0070 (common weight only), a core reset, and the same at -0.3 degrees per symbol from 5.625 + 11.25 (7 - *s*) degrees, every subcarrier locking in both and `FIGURE acquisition_pilots` printed; then every column reset again and held in acquisition while every lane sees both sides of both radius bounds |
 | `column_drift` | 15205 | subcarrier 2 disabled for 200 pilots (12,800 symbols) while a common phase ramp moves its channel phase by 39.7 degrees, to 44.8 degrees from a quarter turn, and enabled again with no re-centring, so that it locks at pilot 10 while the seven locked columns count no slip and no pilot error and keep their lock from a counter clear before the enable to the end |
 | `column_drift_offset` | 17581 | the carrier offset of `gaps` (3.6 degrees per symbol, ramped up over 16 frames) with a step of about 0.012 degrees per symbol from one subcarrier to the next, subcarrier 2 disabled for 200 pilots and enabled again 44.3 degrees from a quarter turn with no re-centring, where it starts from the frequency of column 0 and locks at pilot 9; then enables whose frequency source is not the lowest column |
 
 The `column_enable` run keeps its re-centring. The generator runs release
 1.0's model beside each of the three runs, and refuses a case in which
 release 1.0 locks every subcarrier that the run acquires. Release 1.0 leaves
-subcarriers 2 to 6 and then 1 to 5 unlocked in `acquisition_sweep`, and
+subcarriers 2 to 5 and then all eight unlocked in `acquisition_sweep`, and
 subcarrier 2 in the other two runs. The generator also expects the lock
 pilots of the model, which are listed at the top of the release 1.1 runs in
 `model/scenarios.py`.
+
+The two timed acquisitions of `acquisition_sweep` start at power-up, with F at
+0, so that the loop has to learn the common carrier offset while every
+column acquires. Their offsets of +0.3 and -0.3 degrees per symbol lie
+within the specification's power-up bound of 0.4. The model locks the
+subcarriers at pilots 11, 13, 12, 13, 8, 8, 8 and 8 in the first and 12, 13,
+13, 9, 8, 8, 8 and 11 in the second, so the figure is 13.
 
 `acquisition_pilots` is timed from the ports. After the pilot that enables
 the subcarriers, every pilot is followed by 102 invalid cycles with a read of
@@ -81,8 +88,8 @@ them show every bit of either square or of their sum stuck at 0 or 1 and
 every bit of either bound inverted (583 inputs a lane). An input waits for a
 phasor at which one of its sign variants gives an acquisition error of 8 or
 more, and a carrier offset of 0.4 degrees per symbol turns the phasors
-meanwhile. All inputs are placed within 22 frames, and the columns then lock
-at pilot 31. That acquisition is left out of the figure.
+meanwhile. All inputs are placed within 21 frames, and the columns then lock
+at pilot 30. That acquisition is left out of the figure.
 
 In `column_drift_offset`, subcarrier 5 is enabled in the pilot that disables
 locked column 0, column 0 is enabled while its corrector still holds its old
