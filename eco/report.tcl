@@ -25,6 +25,23 @@ report_checks -path_delay min -fields {slew cap input_pins} -digits 2
 report_checks -path_delay max -group_path_count 10 -format end -digits 2
 report_checks -path_delay min -group_path_count 10 -format end -digits 2
 
+# Worst paths into the logic that release 1.1 changed: the detectors' phase
+# errors, the radius flags and the carrier loops' frequency registers
+if {$corner eq "ss" && $mode eq "func"} {
+  foreach {group pattern} {detector *u_detector_*/phase_error*/D radius *u_radius_class*/D
+                           frequency *u_carrier_loop/frequency*/D} {
+    set pins [get_pins -hierarchical $pattern]
+    if {[llength $pins] == 0} {
+      puts "cpr report $label changed $group: no such registers"
+      continue
+    }
+    set path [find_timing_paths -path_delay max -to $pins -group_path_count 1]
+    puts [format "cpr report %s changed %s: %d endpoints, worst setup %.2f ps" $label $group \
+      [llength $pins] [get_property $path slack]]
+    report_checks -path_delay max -to $pins -fields {slew cap} -digits 2
+  }
+}
+
 # Power at TT with the tool's default activity, the same for both databases
 # (sign-off's power check gives the workload's)
 if {$corner eq "tt" && $mode eq "func"} {
