@@ -202,3 +202,26 @@ bench runs on release 1.1's cases in ``tests/cases/acq``.
        carried to S2.
      - sign-off timing of ``cpr_acq`` and the worst paths of the changed
        detector in ``runs/eco.rst``
+   * - R16
+     - The ECO route stage (``make eco``) never ended clean on the signed
+       database: the hold repair's route stopped at 66 violations
+       (``eco-9``), and a change in all sixteen lanes touches far more
+       nets.
+     - high
+     - Every net named in a router marker is routed again with its saved
+       guides, until no marker is left. Release 1.1 is built through the
+       whole flow at the frozen outline, with its own leakage ECO, instead
+       of as a functional ECO on the released database.
+     - ``make eco`` on the hold repair (``runs/eco.rst``); sign-off of
+       ``cpr_acq`` (``runs/acq.rst``)
+   * - R17
+     - New registers on a column's gated subtree shift the latency of the
+       flops already there, while 52 endpoints sit within 8 ps of hold at
+       FF.
+     - medium
+     - In the functional ECO, the new flops would hang on a clock buffer of
+       their own per column. Built through the whole flow, release 1.1 gets
+       a clock tree of its own with the new flops in it, and hold is
+       repaired in the flow.
+     - sign-off hold of ``cpr_acq`` at SS, TT and FF in both modes, clock
+       slew and port skew; scan shift on its database (``runs/acq.rst``)

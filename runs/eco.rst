@@ -154,6 +154,37 @@ routing and decks on the result. The stage is open, and the hold-repaired
 database is not adopted: the signed database stays ``route-2`` as built
 (``signoff-3``), and the leakage ECO was made on it.
 
+The fix in a loop, and memory
+-----------------------------
+
+``flow/tcl/eco.tcl`` now keeps the guides of every net that keeps its
+wires before it clears them. After each detailed route it reads the
+router's markers (category ``DRC``, checked against the count in the
+report), destroys the wires of every net that a marker names, gives those
+nets their saved guides back and routes again, for up to four rounds. A
+marker left after the last round stops the stage with an error.
+
+``eco-10`` is ``make eco FLOW_CORES=4`` on this session's rebuild of the
+signed database (``route-3``, the same layout as ``route-2``: 361,237 um of
+wire). The repair was the same as before:
+
+::
+
+   [INFO RSZ-0046] Found 52 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 51 hold buffers.
+   [INFO FLW-0940] ECO: 556 nets to reroute
+   [INFO FLW-0941] ECO before detailed route: 85485 nets with wires, 556 with guides, 85485 wired without guides
+       Completing 10% with 0 violations.
+       Completing 20% with 0 violations.
+
+At that point the session held 25.7 GB, and with release 1.1's detailed
+route (26 GB) beside it the machine's 47 GB were used up, so we stopped the
+ECO to keep the release 1.1 route. The stage has therefore still not ended
+clean, and whether the marker loop clears the last violations was not
+seen. Its session needs about 26 GB alone, so it must run with no other
+detailed route beside it. The stage stays open, and the signed databases
+stay as built.
+
 Leakage recovery
 ----------------
 
