@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/cpr.toml
 
-.PHONY: all vectors pilot-map lint bench function scan-shift scan-shift-test fourstate fourstate-test vt-mix vt-mix-test vt-mix-stages macro-row macro-row-test early ci signoff signoff-checks record clean
+.PHONY: signoff-release-1.0 all vectors pilot-map lint bench function scan-shift scan-shift-test fourstate fourstate-test vt-mix vt-mix-test vt-mix-stages macro-row macro-row-test early ci signoff signoff-checks record clean
 
 all: bench
 
@@ -90,27 +90,34 @@ macro-row-test:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# Every released level. Release 1.0 is built to GDS first. Then three
-# chains run side by side, each with its log in build/: the sign-off run and
-# our own checks of cpr; the leakage ECO, its views, the sign-off of cpr_eco
-# and the reports of both databases; and release 1.1 (cpr_acq) through its
-# whole flow, leakage ECO, views and sign-off. Only one detailed route runs at
-# a time, because each takes about 25 GB. The target fails if any step fails.
+# Every released level, in two chains side by side, each with its log in
+# build/: release 1.0 to GDS, then the sign-off of cpr beside the leakage
+# ECO, its views, the sign-off of cpr_eco and the reports of both databases;
+# and release 1.1 through its whole flow, leakage ECO, views and sign-off.
+# Detailed routes and sign-off runs take up to 26 GB each, so they hold
+# MEMORY_LOCK and run one at a time. The target fails if any step fails.
 SIGNOFF_ARGS ?=
-signoff: final
+signoff:
+	mkdir -p build
+	status=0; \
+	$(MAKE) signoff-release-1.0 > build/signoff-1.0.log 2>&1 & first=$$!; \
+	$(MAKE) acq-signoff > build/signoff-cpr_acq.log 2>&1 & second=$$!; \
+	wait $$first || { status=1; echo "signoff: release 1.0 failed, see build/signoff-1.0.log"; }; \
+	wait $$second || { status=1; echo "signoff: release 1.1 failed, see build/signoff-cpr_acq.log"; }; \
+	grep -h "^SIGNOFF" build/signoff-cpr.log build/signoff-cpr_eco.log build/signoff-cpr_acq.log; \
+	exit $$status
+
+signoff-release-1.0: final
 	status=0; \
 	$(MAKE) signoff-checks > build/signoff-cpr.log 2>&1 & cpr=$$!; \
 	{ $(MAKE) leakage views signoff-eco-checks && $(MAKE) -j4 eco-reports; } > build/signoff-cpr_eco.log 2>&1 & eco=$$!; \
-	$(MAKE) acq-signoff > build/signoff-cpr_acq.log 2>&1 & acq=$$!; \
 	wait $$cpr || { status=1; echo "signoff: cpr failed, see build/signoff-cpr.log"; }; \
 	wait $$eco || { status=1; echo "signoff: cpr_eco failed, see build/signoff-cpr_eco.log"; }; \
-	wait $$acq || { status=1; echo "signoff: cpr_acq failed, see build/signoff-cpr_acq.log"; }; \
-	grep -h "^SIGNOFF" build/signoff-cpr.log build/signoff-cpr_eco.log build/signoff-cpr_acq.log; \
 	exit $$status
 
 signoff-checks:
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) $(SIGNOFF_ARGS) || status=1; \
+	$(MEMORY_LOCK) $(SIGNOFF) run $(CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) $(SIGNOFF_ARGS) || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.odb || status=1; \
 	scripts/fourstate.sh design.json || status=1; \
 	$(MAKE) vt-mix-stages || status=1; \

@@ -44,8 +44,14 @@ cts: $(FLOW_RESULTS)/1_synth.sdc
 route: $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) route
 
-# Fill, the final report and the GDS of the routed design
+# Detailed routes and sign-off runs take up to 26 GB each, so every level
+# takes this lock for them and they run one at a time
+MEMORY_LOCK = mkdir -p $(CURDIR)/build && flock $(CURDIR)/build/memory.lock
+
+# The detailed route under the lock, then fill, the final report and the GDS
 final: $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) grt
+	$(MEMORY_LOCK) $(ORFS) $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) finish
 	test -s $(FLOW_RESULTS)/6_final.odb
 	test -s $(FLOW_RESULTS)/6_final.gds
@@ -57,7 +63,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/cpr/eco
 ECO_HOLD_MARGIN = 8
 ECO_ROUTE_ROUNDS = 4
 eco:
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(MEMORY_LOCK) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		CPR_ECO_SOURCE=$(FLOW_RESULTS)/5_route.odb CPR_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
 		CPR_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CPR_ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)
 	test -s $(ECO_RESULTS)/6_1_fill.odb

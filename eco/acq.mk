@@ -48,7 +48,7 @@ acq-views-commit:
 # Sign-off of release 1.1 and our own checks on its databases
 acq-signoff-checks:
 	status=0; \
-	$(SIGNOFF) run $(ACQ_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(ACQ_WORK)) $(SIGNOFF_ARGS) || status=1; \
+	$(MEMORY_LOCK) $(SIGNOFF) run $(ACQ_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(ACQ_WORK)) $(SIGNOFF_ARGS) || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(ACQ_RESULTS)/leakage/6_final.odb || status=1; \
 	scripts/fourstate.sh design_acq.json || status=1; \
 	$(ACQ_MAKE) vt-mix-stages || status=1; \

@@ -48,7 +48,7 @@ vt-mix-leakage:
 
 signoff-eco-checks:
 	status=0; \
-	$(SIGNOFF) run $(LEAKAGE_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) $(SIGNOFF_ARGS) || status=1; \
+	$(MEMORY_LOCK) $(SIGNOFF) run $(LEAKAGE_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) $(SIGNOFF_ARGS) || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(LEAKAGE_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) vt-mix-leakage || status=1; \
 	exit $$status
