@@ -371,11 +371,111 @@ every flop counted as its scan twin, macros aside, unless marked.
      -
      -
 
+   * - ``route-3``
+     - 5f38dd4
+     - release 1.0 rebuilt to GDS in an empty folder, this session
+     - 85,251
+     - +0.43
+     - 0
+     - +0.83
+     - 0
+     - 0
+     - 10,912.6
+
+   * - ``signoff-4``
+     - 5f38dd4
+     - whole sign-off of ``cpr`` on ``route-3``: SIGNOFF PASS, record 17 of 17
+     - 85,251
+     - +0.43
+     - 0
+     - +0.83
+     -
+     -
+     -
+
+   * - ``leakage-2``
+     - 5f38dd4
+     - leakage ECO on ``route-3``, the same 26,605 swaps as ``leakage-1``
+     - 85,251
+     - +1.89
+     - 0
+     - +0.83
+     -
+     -
+     -
+
+   * - ``signoff-eco-2``
+     - 5f38dd4
+     - whole sign-off of ``cpr_eco`` with rebuilt views: SIGNOFF PASS, 31 checks
+     - 85,251
+     - +1.89
+     - 0
+     - +0.83
+     -
+     -
+     -
+
+   * - ``eco-10``
+     - 5f38dd4
+     - hold ECO with the marker loop, stopped at 20% of the first route pass for memory
+     -
+     -
+     -
+     -
+     -
+     - 0 so far
+     -
+
+   * - ``synth-acq-1``
+     - rtl/acq
+     - release 1.1 synthesis
+     - 90,861
+     -
+     -
+     -
+     -
+     -
+     - 11,492.1
+
+   * - ``grt-acq-1``
+     - rtl/acq
+     - release 1.1 through global route at the frozen outline (flow's timing)
+     -
+     - +0.12 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     -
+     -
+
+   * - ``route-acq-1``
+     - rtl/acq
+     - release 1.1 detailed route, killed for memory in its second pass
+     -
+     -
+     -
+     -
+     -
+     - 18,903
+     -
+
+   * - ``route-acq-2``
+     - rtl/acq
+     - release 1.1 detailed route again, running when this landed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records: ``synth.rst`` (size, the subcarrier count, merged registers),
 ``place.rst`` (floorplan, placement and slack), ``cts.rst`` (a first clock
 tree, global route and detailed route), ``signoff.rst`` (the whole sign-off
 runs, the review runs and the Vt mix of each database) and ``eco.rst`` (the
 hold ECO trials, the cause of their router failure, and the leakage
-recovery). From ``signoff-1`` on, WNS, TNS and hold are sign-off's own,
+recovery), ``acquisition.rst`` (release 1.1's model study) and ``acq.rst``
+(release 1.1 through the flow). From ``signoff-1`` on, WNS, TNS and hold are sign-off's own,
 worst over the corners, with parasitics extracted from the routed layout.
 ``runs/layout.png`` is ``route-2`` after fill.

@@ -345,3 +345,40 @@ deck again ran on 53 of the 264 windows.
 The guard band of the leakage ECO was 2 ps. Sign-off read the ECO database's
 worst setup at +1.885 ps and hold at +0.825 ps, the ECO session's own
 figures (+1.89 and +0.83 ps) to the digits that the session prints.
+
+Release 1.0 rebuilt beside release 1.1
+--------------------------------------
+
+While release 1.1 was built, release 1.0 was rebuilt from this tree in an
+empty work folder (``route-3``, ``make final`` with 8 threads) and signed
+again. The detailed route ended with 0 violations and 361,237 um of wire,
+the same as ``route-2``, and the leakage ECO (``leakage-2``) printed the
+same passes as ``leakage-1`` down to its last line:
+
+::
+
+   leakage: 26605 cells swapped, setup 1.89 ps, hold 0.83 ps, leakage 71119.3 of 421320.2 (83.1% saved)
+
+``signoff-4`` is ``make signoff-checks`` on ``route-3``:
+
+::
+
+   SIGNOFF PASS cpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check passing (17 of 17 figures within 2%), setup +0.426
+ps and hold +0.825 ps, 141.29 mW and 1.309 mW of leakage at TT, and the
+scan shift, four-state run, Vt mix of every database (SLVT 28.25% at
+synthesis, 27.25% routed), floorplan check (54.3%) and M6 use (4.74%)
+passing. ``signoff-eco-2`` is ``make -j4 views`` and ``make
+signoff-eco-checks`` on ``leakage-2``:
+
+::
+
+   SIGNOFF PASS cpr_eco: 31 passed; not applicable: antenna, levels, faults
+
+with the rebuilt views equal to the committed ones, setup +1.885 ps, hold
++0.825 ps, 139.1 mW, the scan shift on all 17 chains and RVT at 81.02%.
+The tool chain and the kit gave release 1.0 back exactly, so both levels
+still build and sign as released. The steps ran beside release 1.1's flow
+and other jobs, so their times are not those of a quiet machine: ``make
+final`` took 2 h 51 min, against 1 h 36 min in ``signoff-3``.

@@ -13,56 +13,100 @@ through in two cycles. It is hardened flat on ASAP7 at 1.125 GHz (SS, 0.63 V,
 
 ![routed layout](runs/layout.png)
 
-**Status: SIGNOFF PASS at both levels.** The routed, filled layout of the
-RTL at 5f38dd4 (level `cpr`) passes the whole sign-off run, repeated from a
-fresh clone with `make signoff` in 1 h 54 min (`signoff-3`), and its release
-run (`release-1`). The leakage-recovery ECO (level `cpr_eco`) swaps 26,605
-cells to a higher threshold voltage on that database and passes its own
-whole sign-off run (`signoff-eco-1`, recorded in `runs/signoff.csv`) with
-every cell, place, wire and via of the signed database kept. The block is
-flat: there is no hierarchy in the layout, and sign-off timing is flat.
+**Status.** Release 1.0 (levels `cpr` and `cpr_eco`) is signed off and was
+rebuilt and signed again from this tree: the routed, filled layout of the
+RTL at 5f38dd4 (`cpr`) gave SIGNOFF PASS in `signoff-4` with every figure
+within 2% of `runs/signoff.csv`, and its leakage-recovery ECO (`cpr_eco`,
+26,605 cells swapped to a higher threshold voltage, every cell, place, wire
+and via kept) gave SIGNOFF PASS in `signoff-eco-2`. Release 1.1 (level
+`cpr_acq`) acquires the carrier from any phase. It was built through the
+whole flow at the frozen outline. Its RTL, bench and specification are done
+and pass their function checks, but its layout is not finished: the
+detailed route had not ended when this landed, so release 1.1 has no
+sign-off run and is not signed off (`runs/acq.rst`, `signoff/pending`).
+The block is flat: there is no hierarchy in the layout, and sign-off timing
+is flat.
 
-**RTL freeze.** The RTL is frozen at 5f38dd4. From then on an RTL change
-needs a reason from a report, a review finding or a failing test.
+**RTL freeze.** Release 1.0's RTL is frozen at 5f38dd4. Release 1.1 changes
+the detectors, the column, the loop engine, the carrier loops and the top
+(`rtl/acq`, listed with the unchanged units in `design_acq.json`), for the
+reason in `runs/acquisition.rst`: release 1.0 locks a subcarrier only when
+its carrier phase starts within 18 degrees of a quarter turn.
 
 **Release 1.0** is commit 29fdaeb. On it, `signoff run signoff/cpr.toml
 --release` (`release-1`) and `signoff run signoff/cpr_eco.toml --release`
 (`release-eco-1`) both gave SIGNOFF PASS with nothing open and no pending
-row. The hand-off views in `views/` and the notes in `doc/integration.rst`
-come from the ECO's database. The closed design `cpr` is the frozen
-database; `cpr_eco` is what chip integration takes.
+row. Its hand-off views are in `views/`.
+
+**Release 1.1** is not declared. It needs the whole sign-off run of
+`signoff/cpr_acq.toml` on its leakage-recovered database and then a
+`--release` run with nothing open.
+
+## Release 1.1: acquisition from any phase
+
+In release 1.0 the 16QAM decision-directed error pulls a subcarrier back to
+a quarter turn only from within about 18 degrees, so a subcarrier whose
+phase starts further away at power-up, after a core reset or after an
+enable can stay out of lock. Release 1.1 adds an acquisition detector.
+Until its slip corrector is in sequence lock, a column takes its phase
+error only from the diagonal points (inner ring and corners, picked by the
+radius of the input symbol in S0 and carried to S2 as one flag per lane),
+with sign decisions, and its own error moves its phase at a fixed weight
+but never its frequency. The carrier mean runs over the locked columns, or
+over every enabled column while none is locked, and a column enabled beside
+a locked one loads F from the lowest locked column. The carrier loop stays
+at 11 cycles and the throughput at 16 symbols per cycle
+(`doc/specification.rst`, Acquisition detector and Carrier acquisition).
+
+The specification's bound, from the model study `acq-study-2`
+(`runs/acquisition.rst`): from any carrier phase, at the workload's noise
+and laser walk, every enabled subcarrier reaches sequence lock within 20
+pilots, at power-up within a carrier offset of 0.4 degrees per symbol, and
+after an enable at any offset that the locked columns track. Measured
+pull-in: release 1.0 locks from within 18 degrees of a quarter turn (6
+degrees for an enable at the common-only weighting) and never at 3.6
+degrees per symbol; release 1.1 locks from the whole quarter turn. The
+bench shows it with `acq/acquisition_sweep` (FIGURE `acquisition_pilots`
+13 against 20, at +0.3 and -0.3 degrees per symbol from power-up, at the
+reset and the common-only weighting), `acq/column_drift` (a 200-pilot
+disable left to drift to 45 degrees, the seven locked columns without a
+slip or lost lock) and `acq/column_drift_offset` (the same at 3.6 degrees
+per symbol).
 
 ## Targets and results
 
 Measured figures name the run that made them; runs are described in
-`runs/README.rst`, `runs/signoff.rst` and `runs/eco.rst`. Timing figures
-are sign-off's own, with parasitics extracted from the routed layout. The
-closed design is `cpr` (`signoff-3`); the ECO is `cpr_eco` (`signoff-eco-1`).
+`runs/README.rst`, `runs/signoff.rst`, `runs/eco.rst`, `runs/acq.rst` and
+`runs/acquisition.rst`. Timing figures of `cpr` and `cpr_eco` are
+sign-off's own, with parasitics extracted from the routed layout; this
+session's rebuild (`signoff-4`, `signoff-eco-2`) gave the same figures. The
+`cpr_acq` column holds what release 1.1 has reached so far.
 
-| target | specification | `cpr` | `cpr_eco` |
-|---|---|---|---|
-| throughput | at least 16 symbols per cycle | 16.000 (bench `workload`) | same RTL |
-| carrier loop lag | at most 12 cycles | 11 (bench `phase_step`) | same RTL |
-| setup, both modes, SS, TT and FF | no violation | worst +0.43 ps (func, SS) | worst +1.89 ps (func, SS) |
-| hold, both modes, SS, TT and FF | no violation | worst +0.83 ps (FF) | worst +0.83 ps (FF) |
-| starting utilization | 54% | 54.3% at the floorplan, 56.0% routed | same layout |
-| outline | 2:1, long edges north and south, die at most 24,435 um2 | core 214.27 x 107.46 um, die 218.59 x 111.78 um (24,434.2 um2) | same |
-| size | 82,002 synthesized, 80,514 placed (measured, see below) | 85,251 standard cells routed | same cells, 26,605 of them swapped |
-| SLVT share | at most 35% at every stage | 28.2% synthesis, 28.8% placement, 27.3% clock tree, route and final | 1.8% |
-| RVT after leakage recovery | at least 30% | 57.7% before recovery | 81.0% |
-| leakage at TT (workload, sign-off's power check) | for information | 1.309 mW | 1.083 mW (17% less; standard cells 83% less by their Liberty) |
-| power at TT (workload) | for information | 141.3 mW | 139.1 mW |
-| column regions after placement | under about 65% | 38% to 57% (`place-4`) | same placement |
-| unconstrained endpoints in func | none | none | none |
-| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | same bench |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 with the column clock check; 28 and 18 by `cpr_tb` alone (what a release counts) | same bench |
-| static IR drop | at most 3% per rail | VDD 2.68%, VSS 2.64% | VDD 2.68%, VSS 2.64% |
-| port skew (core clock) | within 44.4 ps of the mean | 17.6 ps at SS | 17.6 ps at SS |
-| clock slew at TT | at most 60 ps | 42.4 ps | same tree |
-| M6 over the register-file row | under 80% | 4.74% of the free tracks (`make macro-row`) | same wires |
-| DRC, LVS, routing | clean | clean (DRC on 53 of 264 windows, the kit has no antenna rules) | clean |
-| only thresholds changed | `[frozen]`: logic, placement, clock tree, pins, outline, every routing and via layer | | 0 cells added, removed or moved, 26,605 resized (flavour), 0 nets rerouted; every layer unchanged |
-| scan shift, 17 chains | every chain shifts | all pass on the final netlist | all pass |
+| target | specification | `cpr` | `cpr_eco` | `cpr_acq` (release 1.1) |
+|---|---|---|---|---|
+| throughput | at least 16 symbols per cycle | 16.000 (bench `workload`) | same RTL | 16 (bench `acq/workload`) |
+| carrier loop lag | at most 12 cycles | 11 (bench `phase_step`) | same RTL | 11 (bench `acq/phase_step`) |
+| acquisition | from any phase within 20 pilots (release 1.1) | from within 18 degrees only (`acq-study-2`) | same RTL | whole quarter turn; 13 pilots in `acq/acquisition_sweep`, at most 17 in the study |
+| setup, both modes, SS, TT and FF | no violation | worst +0.43 ps (func, SS) | worst +1.89 ps (func, SS) | not signed; +0.12 ps in the flow at global route |
+| hold, both modes, SS, TT and FF | no violation | worst +0.83 ps (FF) | worst +0.83 ps (FF) | not signed |
+| starting utilization | 54% | 54.3% at the floorplan, 56.0% routed | same layout | 58.0% at the frozen outline |
+| outline | 2:1, long edges north and south, die at most 24,435 um2 | core 214.27 x 107.46 um, die 218.59 x 111.78 um (24,434.2 um2) | same | same outline |
+| size | 82,002 synthesized, 80,514 placed (measured, see below) | 85,251 standard cells routed | same cells, 26,605 of them swapped | 90,861 synthesized |
+| SLVT share | at most 35% at every stage | 28.2% synthesis, 28.8% placement, 27.3% clock tree, route and final | 1.8% | not counted yet |
+| RVT after leakage recovery | at least 30% | 57.7% before recovery | 81.0% | no leakage ECO yet |
+| leakage at TT (workload, sign-off's power check) | for information | 1.309 mW | 1.083 mW (17% less; standard cells 83% less by their Liberty) | |
+| power at TT (workload) | for information | 141.3 mW | 139.1 mW | |
+| column regions after placement | under about 65% | 38% to 57% (`place-4`) | same placement | |
+| unconstrained endpoints in func | none | none | none | |
+| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | same bench | 99.8% lines, 99.6% branches |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 with the column clock check; 28 and 18 by `cpr_tb` alone (what a release counts) | same bench | the same counts, no survivor in changed logic |
+| static IR drop | at most 3% per rail | VDD 2.68%, VSS 2.64% | VDD 2.68%, VSS 2.64% | |
+| port skew (core clock) | within 44.4 ps of the mean | 17.6 ps at SS | 17.6 ps at SS | |
+| clock slew at TT | at most 60 ps | 42.4 ps | same tree | |
+| M6 over the register-file row | under 80% | 4.74% of the free tracks (`make macro-row`) | same wires | |
+| DRC, LVS, routing | clean | clean (DRC on 53 of 264 windows, the kit has no antenna rules) | clean | |
+| only thresholds changed | `[frozen]`: logic, placement, clock tree, pins, outline, every routing and via layer | | 0 cells added, removed or moved, 26,605 resized (flavour), 0 nets rerouted; every layer unchanged | no `[frozen]`: built through the whole flow |
+| scan shift, 17 chains | every chain shifts | all pass on the final netlist | all pass | |
 
 The planned size is the measured one. The plan's first estimate was about
 50,000 placed cells; eight subcarriers are needed for 16 symbols per cycle,
@@ -88,42 +132,55 @@ and the derotators and detectors hold most of the area
 ## Running
 
     make function        # sign-off: lock, design, bench, coverage, mutants (about 6 min)
-    make fourstate       # Icarus four-state reset run
+    make acq-function    # the same for release 1.1 (design_acq.json, tests/cases/acq)
+    make fourstate       # Icarus four-state reset run (acq-fourstate for release 1.1)
     make synth place     # flow through detailed placement (8 threads)
-    make final           # flow to the routed, filled database and the GDS (about 1 h 36 min)
+    make final           # flow to the routed, filled database and the GDS (about 1 h 36 min alone)
     make leakage         # leakage-recovery ECO on the final database (about 20 min)
     make views           # hand-off views of the ECO database, read back and checked (9 min with -j4)
     make views-commit    # the abstract and timing models into views/, for committing
     make -j4 eco-reports # timing per mode and corner, and TT power, of both databases
-    make signoff         # all of the above, both levels' sign-off runs and our own checks
+    make acq-final       # release 1.1 through the whole flow in build/flow-acq (6 threads)
+    make acq-leakage acq-views acq-signoff-checks   # its leakage ECO, views, sign-off and checks
+    make signoff         # every released level: all of the above and each level's sign-off run
     make eco             # hold ECO on the routed database (not part of make signoff)
     make ci-place        # flow through global placement with the CI checks
     make early           # sign-off --early on the placed database
     make scan-shift      # shift a pattern through all 17 chains (Icarus, four-state)
 
-`make signoff` builds the level to GDS and runs `signoff run
-signoff/cpr.toml` with the checks that sign-off does not make: the scan
-shift simulation on the final netlist, the four-state run, the Vt mix of the
-synthesis, placement, clock-tree, route and final databases (SLVT at most
-35%), the floorplan check and the M6 use over the register-file row. It then
-runs the leakage ECO, builds the views, runs `signoff run
-signoff/cpr_eco.toml` (whose `[[rebuilt]]` holds the committed views to the
-new ones), the scan shift on the ECO database and its Vt mix (SLVT at most
-35%, RVT at least 30%), and the reports of both databases. Every step runs,
-and the target fails if any fails. A stage reruns when its inputs' content
-changes. `FLOW_WORK=...` picks another work folder; `make record` and `make
-record-eco` renew `runs/signoff.csv`.
+`make signoff` builds release 1.0 to GDS, then runs three chains side by
+side, each with its log in `build/`: the sign-off run of `cpr` with the
+checks that sign-off does not make (the scan shift simulation on the final
+netlist, the four-state run, the Vt mix of the synthesis, placement,
+clock-tree, route and final databases with SLVT at most 35%, the floorplan
+check and the M6 use over the register-file row); the leakage ECO, its
+views, the sign-off run of `cpr_eco` (whose `[[rebuilt]]` holds the
+committed views to the new ones), its scan shift and Vt mix (RVT at least
+30%) and the reports of both databases; and release 1.1 through its whole
+flow, leakage ECO, views and the sign-off run of `cpr_acq` with the same
+checks. Only one detailed route runs at a time, because each takes about
+26 GB of the machine's 47. Every step runs, and the target fails if any
+fails. A stage reruns when its inputs' content changes. `FLOW_WORK=...`
+picks another work folder; `make record`, `make record-eco` and `make
+acq-record` renew `runs/signoff.csv`.
 
-From a fresh clone, `make signoff` (without the ECO steps, which came later)
-took 1 h 54 min on 8 threads and gave SIGNOFF PASS with the recorded figures
-(`signoff-3`). The ECO steps were run one by one on that database
-(`leakage-1`, `views-1`, `signoff-eco-1`); `make signoff` with them has not
-been run whole from a clone.
+A whole `make signoff` with release 1.1 has not been run, from a clone or
+otherwise. This session ran release 1.0's steps one by one in an empty
+build folder, with release 1.1's flow and other jobs beside them: `make
+final` 2 h 51 min (its detailed route 1 h 45 min, against 48 min alone in
+`signoff-3`), `make leakage` 18 min, `make -j4 views` 14 min, the sign-off
+runs of `cpr` 24 min and of `cpr_eco` 28 min. From the stage times of
+`signoff-3` and release 1.1's flow, the two chains of `make signoff` should
+take about four hours; that figure is an estimate, not a measurement.
 
-The test command is `bash .ci/run`. It runs the function checks and the
-flow through global placement side by side, each group's steps in order,
-and closes with a count of passed and failed steps. A run on a clean clone
-of 75b67e6 took 22 min 14 s (`ci-3`), with other jobs on the machine.
+The test command is `bash .ci/run`. It runs three groups side by side, the
+function checks of release 1.0, those of release 1.1 and the flow through
+global placement with its checks, each group's steps in order, and closes
+with a count of passed and failed steps. A run on a clean clone of
+75b67e6 took 22 min 14 s (`ci-3`) with two groups. With the third group, a
+clean clone of 132861a passed the function checks of both releases (7 and
+2 steps) beside the release 1.1 route; its flow group was stopped to give
+the route the machine, so CI's time with three groups was not measured.
 
 ## Tools
 
@@ -135,19 +192,37 @@ the kit is copied into the repository.
 
 ## What is open
 
-Nothing fails sign-off at either level, so there is no `signoff/pending`
-row. What is left:
+Release 1.0 (`cpr`, `cpr_eco`) passes sign-off with nothing open. Release
+1.1 is not signed off, and `signoff/pending` lists each of its checks that
+needs the layout. What is left:
 
-- Timing margins are thin: setup +0.43 ps at SS on `cpr` (+1.89 ps on
-  `cpr_eco`) and hold +0.83 ps at FF on both. The hold ECO (`make eco`)
-  failed in its detailed route because the session extracted the routed
-  wires with OpenRCX before routing, which alone gives the router 769,590
-  violations (`runs/eco.rst`). The stage now takes its parasitics from the
-  final report's SPEF and routes only the changed nets. On `route-2` its
-  route fell from 250 violations after the first pass to 66, and had not
-  ended clean when the session ended (`eco-9`); the nets in the remaining
-  markers must be rerouted too. The stage stays open, and its database is
-  not adopted.
+- Release 1.1's layout. Its flow reached global route (+0.12 ps setup at
+  SS in the flow's own timing) and its detailed route was running when this
+  landed. The first attempt was killed for memory beside a sign-off run,
+  which is why `make signoff` now holds a memory lock around detailed routes
+  and sign-off runs (`runs/acq.rst`). Its leakage ECO, views in
+  `views/acq`, sign-off run, record row and `--release` run follow.
+- The functional ECO on the released database was not built. Release 1.1
+  goes through the whole flow at the frozen outline instead, so its clock
+  tree, placement and wires are new and it has no `[frozen]` table; the
+  worst paths of the changed logic before and after wait for its final
+  database (`eco/report.tcl` writes them).
+- The ECO route stage (`make eco`) has still not ended clean. It now routes
+  every net named in a router marker again with its saved guides, but its
+  run `eco-10` was stopped at 20% of the first pass (0 violations so far)
+  because its session took 25.7 GB beside release 1.1's route
+  (`runs/eco.rst`). Timing margins of release 1.0 stay thin: setup +0.43 ps
+  at SS on `cpr` (+1.89 ps on `cpr_eco`) and hold +0.83 ps at FF.
+- Release 1.1's limits (`runs/acquisition.rst`). At power-up beyond 0.4
+  degrees per symbol acquisition is not guaranteed: at -0.8 one of 30
+  phases failed, because after the first lock the mean follows that column
+  alone and the others can sit beyond the pilots' 17-degree slicing range.
+  At the common-only weighting (`WEIGHT` = 0x0070) a column enabled beside
+  locked ones at 3.6 degrees per symbol locks and then loses lock, because
+  it misses about ten cycles of common frequency steps after the enable and
+  nothing corrects that with the own term off; the specification asks for
+  the own weight to be on for such enables. The bench shows power-up at
+  +0.3 and -0.3 degrees per symbol, not at the bound itself.
 - The leakage ECO leaves the clock tree, the clock gates and the 6,683 flops
   at their flavour (LVT for flops and tree). Swapping flops would move the
   tree's load and every hold check, which the slack-based swap cannot judge
@@ -155,23 +230,20 @@ row. What is left:
 - The timing models carry no OCV derate (`write_timing_model` drops
   `set_timing_derate`), and the abstract blocks every layer over the block
   (`doc/integration.rst`).
-- Mutants: one survives in the control draw, a bit of the acquisition run
-  count written after an X pilot error. A run count is read only once the
-  history holds four pilots again, and the first of those pilots clears it,
-  so no output shows the mutant, and the flat netlist of the mutants check
-  has no name to bind a check to. The clock-gate enable mutants are caught
-  only by the column clock check, an extra bench that does not count at a
-  release (`tests/README.md`), so a release counts 28 of 30 and 18 of 20.
-- `column_enable` disables subcarrier 2 for 200 pilots as the review asked,
-  but its generator puts the channel phase back within 6 degrees of its
-  quadrant when the subcarrier is enabled again. Left to drift (about 25
-  degrees over 200 frames), the subcarrier did not reacquire sequence lock
-  in the run. Reacquisition after a long disable with a drifted phase is
-  therefore not shown, and the specification does not bound that drift.
+- Mutants: one survives in the control draw of both releases, a bit of the
+  acquisition run count in the slip corrector written after an X pilot
+  error. A run count is read only once the history holds four pilots again,
+  and the first of those pilots clears it, so no output shows the mutant.
+  The clock-gate enable mutants are caught only by the column clock check,
+  an extra bench that does not count at a release (`tests/README.md`), so a
+  release counts 28 of 30 and 18 of 20.
+- Release 1.0's `column_enable` re-centres the channel phase at re-enable,
+  and release 1.0 does not reacquire a subcarrier left to drift. Release
+  1.1's `acq/column_drift` shows the drift case; release 1.0 keeps the
+  weakness.
 - DRC ran on 53 of the die's 264 windows, as sign-off draws them, also at
   release. IR drop is static, with ideal supplies at the M9 pins and the
   register files' power from their Liberty and the specification's 5 mW
   budget, so the register-file figures are estimates.
-- CI took 22 min 14 s on a clean clone with other jobs running, against an
-  aim of 20 minutes. A whole `make signoff` with the ECO steps has not been
-  run from a clone.
+- `make signoff` with release 1.1 has not been run whole, so its duration
+  is an estimate, and CI's time with its third group was not measured.
