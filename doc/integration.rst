@@ -11,6 +11,27 @@ Figures marked ``release-eco-1`` come from the release run of the
 leakage-recovery ECO's database (``runs/signoff.rst``), the database that
 the views are built from.
 
+Release 1.1
+-----------
+
+Release 1.1 (level ``cpr_acq``) acquires the carrier from any phase. For
+the chip it keeps every port, pin, pin side and pin order, the outline of
+218.592 x 111.780 um, the supply pins on M9, the clocks, resets, scan chains
+and port budgets, and the ring registers, so these notes hold for it as
+they stand. What changes is inside: the detectors, the loop engine and the
+carrier loops (``doc/specification.rst``), and about 8,900 more cells in
+the same outline. One register reads differently: a LOCK bit of 0 on an
+enabled subcarrier means that it is acquiring (``doc/interface.rst``), and
+the ``WEIGHT`` register should keep the own term on (``wo`` below 7) when a
+subcarrier is enabled at a large carrier offset.
+
+Release 1.1 is not signed off yet, and its views do not exist yet. Its
+layout was being routed when this landed (``runs/acq.rst``). When it is
+signed, ``make acq-views`` writes its views to ``build/views-acq`` and
+``make acq-views-commit`` copies its abstract and timing models to
+``views/acq``, which ``signoff/cpr_acq.toml`` holds to the built ones. Until
+then chip integration takes release 1.0's ``cpr_eco`` views below.
+
 Views
 -----
 
