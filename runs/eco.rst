@@ -334,3 +334,28 @@ The worst hold endpoint at FF is the same before and after, the scan input
 of a derotator product register (``u_column_gen[0].u_column/u_derotator_y/
 product_qc[13]``, +0.83 ps).
 Sign-off's figures for both databases are in ``signoff.rst``.
+
+Worst paths of the logic that release 1.1 changes, before
+---------------------------------------------------------
+
+``eco/report.tcl`` now also reports, in ``func`` at SS, the worst setup
+path into the registers that release 1.1 changes: the detectors' phase
+errors, the radius flags and the carrier loops' frequency registers. On
+release 1.0's databases of this session (``route-3`` and ``leakage-2``,
+the flow's parasitics):
+
+::
+
+   cpr report base func ss changed detector: 176 endpoints, worst setup 37.95 ps
+   cpr report base func ss changed frequency: 192 endpoints, worst setup 238.20 ps
+   cpr report leakage func ss changed detector: 176 endpoints, worst setup 2.00 ps
+   cpr report leakage func ss changed frequency: 192 endpoints, worst setup 61.16 ps
+
+   Startpoint: u_column_gen[3].u_column/u_derotator_y/derotated[13]$_DFF_P_
+   Endpoint: u_column_gen[3].u_column/u_detector_y/phase_error[10]$_DFF_P_
+                              2.00   slack (MET)
+
+The leakage ECO took the detectors from +37.95 to +2.00 ps, which is why
+release 1.1 keeps the radius test out of S3. The same report on release
+1.1's final database gives the figures after, once its layout is finished.
+
