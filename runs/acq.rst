@@ -82,4 +82,15 @@ when the machine ran out of memory. It had 26.1 GB, and release 1.0's
 command itself and 8.5 GB in its routing check). A hold ECO session had
 been stopped earlier for the same reason (``runs/eco.rst``). The route was
 started again (``route-acq-2``), with every other job marked to go first
-under memory pressure.
+under memory pressure. Alone beside light jobs it went:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 25613.     (first pass, 42 min)
+   [INFO DRT-0199]   Number of violations = 2959.      (second, 42 min)
+   [INFO DRT-0199]   Number of violations = 1720.      (third, 26 min)
+
+Release 1.0's route had gone 21,606, 2,224, 1,225 and then to 0 in its
+later passes. The route was in its fourth pass when this record was
+written, at 24.9 GB, so its end, the fill, the final report, the leakage
+ECO, the views and the sign-off of release 1.1 are still to come.
