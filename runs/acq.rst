@@ -90,7 +90,13 @@ under memory pressure. Alone beside light jobs it went:
    [INFO DRT-0199]   Number of violations = 2959.      (second, 42 min)
    [INFO DRT-0199]   Number of violations = 1720.      (third, 26 min)
 
+   [INFO DRT-0199]   Number of violations = 11.        (fourth, 13 min)
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 2.         (later passes, 402,421 um of wire)
+
 Release 1.0's route had gone 21,606, 2,224, 1,225 and then to 0 in its
-later passes. The route was in its fourth pass when this record was
-written, at 24.9 GB, so its end, the fill, the final report, the leakage
-ECO, the views and the sign-off of release 1.1 are still to come.
+later passes. Release 1.1's route was still working on its last one or two
+violations, at 23.5 GB, when the session had to end, and the run was
+stopped with it. Its end, the fill, the final report, the leakage ECO, the
+views and the sign-off of release 1.1 are still to come; ``make acq-final``
+starts again from the global route's database.

@@ -197,8 +197,9 @@ Release 1.0 (`cpr`, `cpr_eco`) passes sign-off with nothing open. Release
 needs the layout. What is left:
 
 - Release 1.1's layout. Its flow reached global route (+0.12 ps setup at
-  SS in the flow's own timing) and its detailed route was running when this
-  landed. The first attempt was killed for memory beside a sign-off run,
+  SS in the flow's own timing), and its detailed route was down to one or
+  two violations (402,421 um of wire) when the session ended and stopped
+  it. The first attempt was killed for memory beside a sign-off run,
   which is why `make signoff` now holds a memory lock around detailed routes
   and sign-off runs (`runs/acq.rst`). Its leakage ECO, views in
   `views/acq`, sign-off run, record row and `--release` run follow.
