@@ -203,6 +203,78 @@ proc cpr_leakage_total {} {
   return [expr {$total * 1e-3}]
 }
 
+# Slew and capacitance limits first. The routed wires can load a driver
+# beyond what the flow's repair saw on global-route estimates. A driver of a
+# violating pin moves to a faster flavour (RVT to LVT, LVT to SLVT unless the
+# flow bars that cell), which keeps its footprint and pins, so no wire
+# changes. Such drivers stay out of the leakage passes.
+proc cpr_faster_flavour {master} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+    set faster ${base}_ASAP7_75t_L
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    set faster ${base}_ASAP7_75t_SL
+  } else {
+    return ""
+  }
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $faster]} {
+        return ""
+      }
+    }
+  }
+  return $faster
+}
+
+set repaired [dict create]
+for {set round 1} {[cpr_electrical_count] > 0} {incr round} {
+  if {$round > 3} {
+    utl::error FLW 959 "leakage: [cpr_electrical_count] slew and capacitance violations left after [expr {$round - 1}] rounds of driver swaps"
+  }
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+      set pin [get_pins -quiet $inst_name/$pin_name]
+      if {$pin eq ""} {
+        utl::error FLW 960 "leakage: violating pin $inst_name/$pin_name not found"
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+        lappend drivers [get_name [get_cells -of_objects $driver]]
+      }
+    }
+  }
+  set swapped 0
+  foreach name [lsort -unique $drivers] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [[$inst getMaster] getName]
+    set faster [cpr_faster_flavour $master]
+    if {$faster eq ""} {
+      utl::warn FLW 962 "leakage: driver $name ($master) of a violating net has no faster flavour allowed"
+      continue
+    }
+    replace_cell [$inst getName] $faster
+    if {[dict exists $repaired $name]} {
+      dict set repaired $name [list [lindex [dict get $repaired $name] 0] $faster]
+    } else {
+      dict set repaired $name [list $master $faster]
+    }
+    incr swapped
+    utl::info FLW 963 "leakage: driver $name $master to $faster for slew and capacitance"
+  }
+  if {$swapped == 0} {
+    utl::error FLW 965 "leakage: [cpr_electrical_count] slew and capacitance violations and no driver to swap"
+  }
+}
+set kept {}
+foreach inst $candidates {
+  if {![dict exists $repaired [dict get $timing_name [$inst getName]]]} {
+    lappend kept $inst
+  }
+}
+set candidates $kept
+utl::info FLW 966 "leakage: [dict size $repaired] drivers swapped to a faster flavour, [cpr_electrical_count] slew and capacitance violations left"
+
 # Starting point
 set start_setup [sta::worst_slack_cmd max]
 set start_hold [sta::worst_slack_cmd min]
@@ -328,6 +400,9 @@ puts $channel "instance\tfrom\tto"
 foreach name [lsort [dict keys $original]] {
   set inst [$block findInst [dict get $database_name $name]]
   puts $channel "$name\t[dict get $original $name]\t[[$inst getMaster] getName]"
+}
+foreach name [lsort [dict keys $repaired]] {
+  puts $channel "$name\t[join [dict get $repaired $name] \t]"
 }
 close $channel
 
