@@ -14,6 +14,22 @@ cpr,setup_slack_ns,0.000426
 cpr,synth_cells,82002
 cpr,timed_endpoints,30170
 cpr,wire_length_um,361237
+cpr_acq,bench_acquisition_pilots,13
+cpr_acq,bench_carrier_loop_cycles,11
+cpr_acq,bench_symbols_per_cycle,16
+cpr_acq,cell_area_um2,11865.5
+cpr_acq,core_area_um2,23025.7
+cpr_acq,die_area_um2,24434.2
+cpr_acq,excepted_endpoints,6688
+cpr_acq,exceptions,20
+cpr_acq,hold_slack_ns,0.001809
+cpr_acq,max_delays_ns,14.8889
+cpr_acq,period_ns,0.888889
+cpr_acq,power_mw,143.273
+cpr_acq,setup_slack_ns,0.002003
+cpr_acq,synth_cells,90861
+cpr_acq,timed_endpoints,31002
+cpr_acq,wire_length_um,402422
 cpr_eco,bench_carrier_loop_cycles,11
 cpr_eco,bench_symbols_per_cycle,16
 cpr_eco,cell_area_um2,10912.6
