@@ -172,8 +172,12 @@ proc cpr::marker_nets {report} {
 # can only move when that net is routed again.
 set rounds $::env(CPR_ECO_ROUTE_ROUNDS)
 for {set round 1} {1} {incr round} {
+  # Each round ends after a few passes: the stubborn passes made no progress
+  # on the last markers (eco-9, eco-11: 66 for over ten minutes), and only
+  # rerouting the nets they name moves the old wires
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 \
+    -droute_end_iter $::env(CPR_ECO_ROUTE_ITERATIONS)
   lassign [cpr::marker_nets $::env(REPORTS_DIR)/eco_route_drc_$round.rpt] markers marked
   utl::info FLW 945 "ECO route round $round: $markers markers on [dict size $marked] nets"
   if {$markers == 0} break
