@@ -209,7 +209,9 @@ bench runs on release 1.1's cases in ``tests/cases/acq``.
        nets.
      - high
      - Every net named in a router marker is routed again with its saved
-       guides, until no marker is left. Release 1.1 is built through the
+       guides, until no marker is left; each routing round ends after five
+       passes, since the router's stubborn passes made no progress on the
+       last markers (``eco-9``, ``eco-11``). Release 1.1 is built through the
        whole flow at the frozen outline, with its own leakage ECO, instead
        of as a functional ECO on the released database.
      - ``make eco`` on the hold repair (``runs/eco.rst``); sign-off of

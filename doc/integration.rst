@@ -25,12 +25,40 @@ enabled subcarrier means that it is acquiring (``doc/interface.rst``), and
 the ``WEIGHT`` register should keep the own term on (``wo`` below 7) when a
 subcarrier is enabled at a large carrier offset.
 
-Release 1.1 is not signed off yet, and its views do not exist yet. Its
-layout was being routed when this landed (``runs/acq.rst``). When it is
-signed, ``make acq-views`` writes its views to ``build/views-acq`` and
-``make acq-views-commit`` copies its abstract and timing models to
-``views/acq``, which ``signoff/cpr_acq.toml`` holds to the built ones. Until
-then chip integration takes release 1.0's ``cpr_eco`` views below.
+Release 1.1 is signed off (``signoff-acq-1``: SIGNOFF PASS ``cpr_acq``,
+``runs/acq.rst``). Its views come from its leakage-recovered database
+(``build/flow-acq/results/asap7/cpr/leakage/6_final.odb``): ``make
+acq-views`` writes them to ``build/views-acq``, one OpenROAD session a
+corner, and ``make acq-views-commit`` copies the abstract and the timing
+models to ``views/acq``, which ``signoff/cpr_acq.toml`` holds to the
+rebuilt ones (``[[rebuilt]]``, 4 of 4 in ``signoff-acq-1``). A chip that
+takes release 1.1 uses ``views/acq`` in place of ``views/``. The figures in
+the rest of these notes are release 1.0's; release 1.1's own beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``cpr_eco``, ``signoff-eco-2``)
+     - release 1.1 (``cpr_acq``, ``signoff-acq-1``)
+   * - worst setup slack, SS
+     - +1.885 ps
+     - +2.003 ps
+   * - worst hold slack, FF
+     - +0.825 ps
+     - +1.809 ps
+   * - port skew
+     - 17.6 ps
+     - 26.1 ps
+   * - power at TT on the workload
+     - 139.1 mW
+     - 143.3 mW
+   * - leakage at TT
+     - 1.083 mW
+     - 1.091 mW
+   * - static IR drop, worst rail
+     - 2.68%
+     - 2.68%
 
 Views
 -----

@@ -461,7 +461,62 @@ every flop counted as its scan twin, macros aside, unless marked.
 
    * - ``route-acq-2``
      - rtl/acq
-     - release 1.1 detailed route again, running when this landed
+     - release 1.1 detailed route again, stopped at 1 to 2 violations when its session ended
+     -
+     -
+     -
+     -
+     -
+     - 1
+     -
+
+   * - ``route-acq-3``
+     - rtl/acq
+     - release 1.1 detailed route from global route to the end, fill, final report (flow's timing)
+     - 94,016
+     - +9.18 (flow)
+     - 0
+     - +1.81 (flow)
+     -
+     - 0
+     -
+
+   * - ``leakage-acq-1``
+     - rtl/acq
+     - release 1.1 leakage ECO, 30,725 swaps; kept 13 slew misses at SS, not used
+     -
+     - +2.00 (ECO session)
+     -
+     - +1.81 (ECO session)
+     -
+     -
+     -
+
+   * - ``leakage-acq-2``
+     - rtl/acq
+     - leakage ECO with the slew repair first (one driver to LVT), 30,725 swaps
+     - 94,016
+     - +2.00 (ECO session)
+     - 0
+     - +1.81 (ECO session)
+     -
+     -
+     -
+
+   * - ``signoff-acq-1``
+     - rtl/acq
+     - whole sign-off of ``cpr_acq`` on ``leakage-acq-2`` with ``--record``: SIGNOFF PASS, 29 checks
+     - 94,016
+     - +2.00
+     - 0
+     - +1.81
+     -
+     - 0
+     - 11,865.5
+
+   * - ``release-acq-1``
+     - rtl/acq
+     - ``signoff run signoff/cpr_acq.toml --release`` on 48f87cd: SIGNOFF PASS, 30 checks, record 18 of 18
      -
      -
      -
@@ -478,4 +533,5 @@ hold ECO trials, the cause of their router failure, and the leakage
 recovery), ``acquisition.rst`` (release 1.1's model study) and ``acq.rst``
 (release 1.1 through the flow). From ``signoff-1`` on, WNS, TNS and hold are sign-off's own,
 worst over the corners, with parasitics extracted from the routed layout.
-``runs/layout.png`` is ``route-2`` after fill.
+``runs/layout.png`` is ``route-2`` after fill, ``runs/layout_acq.png`` is
+``route-acq-3`` after fill.

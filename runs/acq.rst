@@ -153,7 +153,8 @@ changes, and such drivers stay out of the passes; misses left after three
 rounds stop the stage. A trial session on ``leakage-acq-1``'s database read
 0 slew misses with that buffer in LVT (and in SLVT) and no change in setup
 or hold. Release 1.0 has no slew miss, so its leakage ECO is unchanged by
-this step.
+this step. The step's own stops (misses left after three rounds, or no driver
+left to swap) were not exercised on a bad input.
 
 ``leakage-acq-2`` (``make acq-leakage``, 28 min, 6 threads):
 
@@ -292,3 +293,14 @@ is 7.58% of the free tracks; and the Vt mix (``scripts/vt_mix.py``):
 
 Every stage between holds SLVT under 35% (29.64% at placement, 28.21% after
 the tree, 28.14% routed).
+
+``release-acq-1`` is ``signoff run signoff/cpr_acq.toml -D flow=build/flow-acq
+--release`` on commit 48f87cd, the same database, with no pending row
+(23 min):
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cpr_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+That commit is release 1.1.

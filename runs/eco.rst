@@ -185,6 +185,30 @@ seen. Its session needs about 26 GB alone, so it must run with no other
 detailed route beside it. The stage stays open, and the signed databases
 stay as built.
 
+``eco-11`` is ``make eco FLOW_CORES=4`` again on ``route-3``, this time
+beside only release 1.1's leakage ECO and views. The repair was the same
+(52 endpoints, 51 hold buffers, 556 nets), and the router went as in
+``eco-9``:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 250.     (first pass, 0 at 20% of the die)
+   [INFO DRT-0199]   Number of violations = 69.
+   [INFO DRT-0199]   Number of violations = 67.
+   [INFO DRT-0199]   Number of violations = 66.
+   [INFO DRT-0199]   Number of violations = 66.
+   [INFO DRT-0195] Start 5th stubborn tiles iteration.
+
+The first detailed route runs until the router's own last pass before the
+marker loop can act, and its stubborn passes made no progress on the last
+66 in either run. We stopped ``eco-11`` in its fifth pass, at 26 GB and
+about 1 h 15 min in, to give the memory to release 1.1's sign-off run. Each routing
+round now ends after five passes (``ECO_ROUTE_ITERATIONS`` in ``flow.mk``,
+``-droute_end_iter`` of the router), so that the loop reroutes the nets that
+the markers name, with their saved guides, instead of waiting on the
+stubborn passes. ``eco-12``, the first run with that limit, was still
+routing when this record was written.
+
 Leakage recovery
 ----------------
 
@@ -356,6 +380,32 @@ the flow's parasitics):
                               2.00   slack (MET)
 
 The leakage ECO took the detectors from +37.95 to +2.00 ps, which is why
-release 1.1 keeps the radius test out of S3. The same report on release
-1.1's final database gives the figures after, once its layout is finished.
+release 1.1 keeps the radius test out of S3.
 
+Worst paths of the logic that release 1.1 changes, after
+--------------------------------------------------------
+
+The same reports on release 1.1's own databases (``make -j2 eco-reports
+FLOW_WORK=build/flow-acq CPR_RELEASE=1.1``: ``route-acq-3`` and
+``leakage-acq-2``, the flow's parasitics, ``func`` at SS):
+
+::
+
+   cpr report base func ss changed detector: 176 endpoints, worst setup 33.82 ps
+   cpr report base func ss changed frequency: 192 endpoints, worst setup 27.66 ps
+   cpr report base func ss changed radius: 211 endpoints, worst setup 76.56 ps
+   cpr report leakage func ss changed detector: 176 endpoints, worst setup 2.03 ps
+   cpr report leakage func ss changed frequency: 192 endpoints, worst setup 2.03 ps
+   cpr report leakage func ss changed radius: 211 endpoints, worst setup 2.47 ps
+
+   Startpoint: u_column_gen[7].u_column/u_slip_corrector/lock$_SDFFE_PP0P_
+   Endpoint: u_column_gen[7].u_column/u_detector_x/phase_error[10]$_DFF_P_
+
+Release 1.1 was built through the whole flow, not as a functional ECO, so
+these are the paths of a new layout. The worst path into the detectors now
+starts at the slip corrector's sequence-lock register, which selects the
+acquisition detector, and ends at the same phase-error bit as in release
+1.0; the radius flags (new registers in S1) have 76.56 ps on the routed
+database. The leakage ECO again took every changed group down to its 2 ps
+guard band, and sign-off of ``cpr_acq`` reads +2.003 ps at SS
+(``runs/acq.rst``).

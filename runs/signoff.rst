@@ -382,3 +382,10 @@ The tool chain and the kit gave release 1.0 back exactly, so both levels
 still build and sign as released. The steps ran beside release 1.1's flow
 and other jobs, so their times are not those of a quiet machine: ``make
 final`` took 2 h 51 min, against 1 h 36 min in ``signoff-3``.
+
+Release 1.1
+-----------
+
+The sign-off of release 1.1 (``signoff-acq-1``, SIGNOFF PASS ``cpr_acq``,
+29 passed, recorded in ``signoff.csv``) and its per-corner figures are in
+``acq.rst``.

@@ -20,10 +20,9 @@ within 2% of `runs/signoff.csv`, and its leakage-recovery ECO (`cpr_eco`,
 26,605 cells swapped to a higher threshold voltage, every cell, place, wire
 and via kept) gave SIGNOFF PASS in `signoff-eco-2`. Release 1.1 (level
 `cpr_acq`) acquires the carrier from any phase. It was built through the
-whole flow at the frozen outline. Its RTL, bench and specification are done
-and pass their function checks, but its layout is not finished: the
-detailed route had not ended when this landed, so release 1.1 has no
-sign-off run and is not signed off (`runs/acq.rst`, `signoff/pending`).
+whole flow at the frozen outline with its own leakage ECO, and its
+leakage-recovered database gave SIGNOFF PASS in `signoff-acq-1` (29
+passed, figures recorded in `runs/signoff.csv`; `runs/acq.rst`).
 The block is flat: there is no hierarchy in the layout, and sign-off timing
 is flat.
 
@@ -38,9 +37,10 @@ its carrier phase starts within 18 degrees of a quarter turn.
 (`release-eco-1`) both gave SIGNOFF PASS with nothing open and no pending
 row. Its hand-off views are in `views/`.
 
-**Release 1.1** is not declared. It needs the whole sign-off run of
-`signoff/cpr_acq.toml` on its leakage-recovered database and then a
-`--release` run with nothing open.
+**Release 1.1** is commit 48f87cd. On it, `signoff run
+signoff/cpr_acq.toml --release` (`release-acq-1`) gave SIGNOFF PASS with
+nothing open and no pending row (30 passed, record 18 of 18). Its hand-off
+views are in `views/acq`.
 
 ## Release 1.1: acquisition from any phase
 
@@ -73,6 +73,11 @@ disable left to drift to 45 degrees, the seven locked columns without a
 slip or lost lock) and `acq/column_drift_offset` (the same at 3.6 degrees
 per symbol).
 
+Release 1.1's layout after fill (`route-acq-3`): the same outline, pins
+and register-file row as release 1.0, with new placement, tree and wires.
+
+![release 1.1 routed layout](runs/layout_acq.png)
+
 ## Targets and results
 
 Measured figures name the run that made them; runs are described in
@@ -80,33 +85,33 @@ Measured figures name the run that made them; runs are described in
 `runs/acquisition.rst`. Timing figures of `cpr` and `cpr_eco` are
 sign-off's own, with parasitics extracted from the routed layout; this
 session's rebuild (`signoff-4`, `signoff-eco-2`) gave the same figures. The
-`cpr_acq` column holds what release 1.1 has reached so far.
+`cpr_acq` figures are sign-off's own from `signoff-acq-1`, unless the row names another run.
 
 | target | specification | `cpr` | `cpr_eco` | `cpr_acq` (release 1.1) |
 |---|---|---|---|---|
 | throughput | at least 16 symbols per cycle | 16.000 (bench `workload`) | same RTL | 16 (bench `acq/workload`) |
 | carrier loop lag | at most 12 cycles | 11 (bench `phase_step`) | same RTL | 11 (bench `acq/phase_step`) |
 | acquisition | from any phase within 20 pilots (release 1.1) | from within 18 degrees only (`acq-study-2`) | same RTL | whole quarter turn; 13 pilots in `acq/acquisition_sweep`, at most 17 in the study |
-| setup, both modes, SS, TT and FF | no violation | worst +0.43 ps (func, SS) | worst +1.89 ps (func, SS) | not signed; +0.12 ps in the flow at global route |
-| hold, both modes, SS, TT and FF | no violation | worst +0.83 ps (FF) | worst +0.83 ps (FF) | not signed |
-| starting utilization | 54% | 54.3% at the floorplan, 56.0% routed | same layout | 58.0% at the frozen outline |
+| setup, both modes, SS, TT and FF | no violation | worst +0.43 ps (func, SS) | worst +1.89 ps (func, SS) | worst +2.00 ps (func, SS); +221.7 TT, +260.0 FF |
+| hold, both modes, SS, TT and FF | no violation | worst +0.83 ps (FF) | worst +0.83 ps (FF) | worst +1.81 ps (FF); +13.21 SS, +11.91 TT |
+| starting utilization | 54% | 54.3% at the floorplan, 56.0% routed | same layout | 58.0% at the floorplan at the frozen outline, 60.1% placed and routed |
 | outline | 2:1, long edges north and south, die at most 24,435 um2 | core 214.27 x 107.46 um, die 218.59 x 111.78 um (24,434.2 um2) | same | same outline |
-| size | 82,002 synthesized, 80,514 placed (measured, see below) | 85,251 standard cells routed | same cells, 26,605 of them swapped | 90,861 synthesized |
-| SLVT share | at most 35% at every stage | 28.2% synthesis, 28.8% placement, 27.3% clock tree, route and final | 1.8% | not counted yet |
-| RVT after leakage recovery | at least 30% | 57.7% before recovery | 81.0% | no leakage ECO yet |
-| leakage at TT (workload, sign-off's power check) | for information | 1.309 mW | 1.083 mW (17% less; standard cells 83% less by their Liberty) | |
-| power at TT (workload) | for information | 141.3 mW | 139.1 mW | |
-| column regions after placement | under about 65% | 38% to 57% (`place-4`) | same placement | |
-| unconstrained endpoints in func | none | none | none | |
+| size | 82,002 synthesized, 80,514 placed (measured, see below) | 85,251 standard cells routed | same cells, 26,605 of them swapped | 90,861 synthesized, 94,016 placed and routed |
+| SLVT share | at most 35% at every stage | 28.2% synthesis, 28.8% placement, 27.3% clock tree, route and final | 1.8% | 29.0% synthesis, 29.6% placement, 28.2% clock tree, 28.1% route and final; 2.3% after leakage recovery |
+| RVT after leakage recovery | at least 30% | 57.7% before recovery | 81.0% | 80.7% (30,725 cells swapped, one driver moved to LVT for slew) |
+| leakage at TT (workload, sign-off's power check) | for information | 1.309 mW | 1.083 mW (17% less; standard cells 83% less by their Liberty) | 1.091 mW (standard cells 82% less by their Liberty, `leakage-acq-2`) |
+| power at TT (workload) | for information | 141.3 mW | 139.1 mW | 143.3 mW |
+| column regions after placement | under about 65% | 38% to 57% (`place-4`) | same placement | not measured (no region report run) |
+| unconstrained endpoints in func | none | none | none | none (sign-off's `constrained`, 19 of 19) |
 | coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | same bench | 99.8% lines, 99.6% branches |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 with the column clock check; 28 and 18 by `cpr_tb` alone (what a release counts) | same bench | the same counts, no survivor in changed logic |
-| static IR drop | at most 3% per rail | VDD 2.68%, VSS 2.64% | VDD 2.68%, VSS 2.64% | |
-| port skew (core clock) | within 44.4 ps of the mean | 17.6 ps at SS | 17.6 ps at SS | |
-| clock slew at TT | at most 60 ps | 42.4 ps | same tree | |
-| M6 over the register-file row | under 80% | 4.74% of the free tracks (`make macro-row`) | same wires | |
-| DRC, LVS, routing | clean | clean (DRC on 53 of 264 windows, the kit has no antenna rules) | clean | |
+| static IR drop | at most 3% per rail | VDD 2.68%, VSS 2.64% | VDD 2.68%, VSS 2.64% | 2.68% (worst rail) |
+| port skew (core clock) | within 44.4 ps of the mean | 17.6 ps at SS | 17.6 ps at SS | 26.1 ps |
+| clock slew at TT | at most 60 ps | 42.4 ps | same tree | 30.8 ps |
+| M6 over the register-file row | under 80% | 4.74% of the free tracks (`make macro-row`) | same wires | 7.58% |
+| DRC, LVS, routing | clean | clean (DRC on 53 of 264 windows, the kit has no antenna rules) | clean | clean (DRC on 53 of 264 windows), 402,422 um of wire |
 | only thresholds changed | `[frozen]`: logic, placement, clock tree, pins, outline, every routing and via layer | | 0 cells added, removed or moved, 26,605 resized (flavour), 0 nets rerouted; every layer unchanged | no `[frozen]`: built through the whole flow |
-| scan shift, 17 chains | every chain shifts | all pass on the final netlist | all pass | |
+| scan shift, 17 chains | every chain shifts | all pass on the final netlist | all pass | all pass on the leakage database |
 
 The planned size is the measured one. The plan's first estimate was about
 50,000 placed cells; eight subcarriers are needed for 16 symbols per cycle,
@@ -192,28 +197,35 @@ the kit is copied into the repository.
 
 ## What is open
 
-Release 1.0 (`cpr`, `cpr_eco`) passes sign-off with nothing open. Release
-1.1 is not signed off, and `signoff/pending` lists each of its checks that
-needs the layout. What is left:
+Release 1.0 (`cpr`, `cpr_eco`) and release 1.1 (`cpr_acq`) pass sign-off,
+and `signoff/pending` has no row. What is left:
 
-- Release 1.1's layout. Its flow reached global route (+0.12 ps setup at
-  SS in the flow's own timing), and its detailed route was down to one or
-  two violations (402,421 um of wire) when the session ended and stopped
-  it. The first attempt was killed for memory beside a sign-off run,
-  which is why `make signoff` now holds a memory lock around detailed routes
-  and sign-off runs (`runs/acq.rst`). Its leakage ECO, views in
-  `views/acq`, sign-off run, record row and `--release` run follow.
 - The functional ECO on the released database was not built. Release 1.1
-  goes through the whole flow at the frozen outline instead, so its clock
-  tree, placement and wires are new and it has no `[frozen]` table; the
-  worst paths of the changed logic before and after wait for its final
-  database (`eco/report.tcl` writes them).
-- The ECO route stage (`make eco`) has still not ended clean. It now routes
-  every net named in a router marker again with its saved guides, but its
-  run `eco-10` was stopped at 20% of the first pass (0 violations so far)
-  because its session took 25.7 GB beside release 1.1's route
-  (`runs/eco.rst`). Timing margins of release 1.0 stay thin: setup +0.43 ps
-  at SS on `cpr` (+1.89 ps on `cpr_eco`) and hold +0.83 ps at FF.
+  went through the whole flow at the frozen outline instead (the plan's
+  fallback), so its clock tree, placement and wires are new, it has no
+  `[frozen]` table, and cells added or moved and nets rerouted do not
+  apply. The reasons: the ECO route stage had not ended clean (next item),
+  and the change adds 8,859 cells and 208 flops across all sixteen lanes
+  while the detectors' worst setup path on release 1.0's signed leakage
+  database had +2.00 ps. The worst setup paths into the changed detectors
+  at SS (`eco/report.tcl`, the flow's parasitics): release 1.0 +37.95 ps
+  routed and +2.00 ps after leakage recovery; release 1.1 +33.82 ps routed
+  and +2.03 ps after leakage recovery (`runs/eco.rst`).
+- The ECO route stage (`make eco`) has still not ended clean. Its run
+  `eco-11` made the same hold repair (51 buffers, 556 nets) and its router
+  went 250, 69, 67, 66, 66 violations, then made no progress in a stubborn
+  pass, as `eco-9` had; we stopped it to give its memory to release 1.1's
+  sign-off. Each routing round now ends after five passes, so that the
+  stage reroutes the nets named in the markers (`runs/eco.rst`). Its first
+  run with that limit, `eco-12`, was still routing when this landed.
+  Timing margins of release 1.0 stay thin: setup +0.43 ps at SS on `cpr`
+  (+1.89 ps on `cpr_eco`) and hold +0.83 ps at FF.
+- The leakage ECO now clears slew and capacitance misses first, by moving
+  their drivers to a faster flavour; release 1.1's routed database had 13
+  such misses at SS on one marker-line buffer. Release 1.0 has none, so its
+  leakage stage should give the same 26,605 swaps, but `make signoff`
+  reruns it (its script changed) and that rerun was not made in this
+  session.
 - Release 1.1's limits (`runs/acquisition.rst`). At power-up beyond 0.4
   degrees per symbol acquisition is not guaranteed: at -0.8 one of 30
   phases failed, because after the first lock the mean follows that column
@@ -246,5 +258,12 @@ needs the layout. What is left:
   release. IR drop is static, with ideal supplies at the M9 pins and the
   register files' power from their Liberty and the specification's 5 mW
   budget, so the register-file figures are estimates.
-- `make signoff` with release 1.1 has not been run whole, so its duration
-  is an estimate, and CI's time with its third group was not measured.
+- `make signoff` with release 1.1 has not been run whole from a clean
+  clone, so its duration is not measured. Release 1.1's own steps took, on
+  this machine with light jobs beside them: detailed route 2 h 16 min (6
+  threads, `route-acq-3`), leakage ECO 28 min, views 28 min, sign-off run 22
+  min. CI with its third group passed in 2,212 s (37 min) at the last
+  landing, against 22 min before. Where the time goes in CI was not
+  measured; release 1.1's function checks alone took about 14 min here
+  (`bench-acq-function`: bench 109 s, coverage 155 s, mutants 532 s), and the
+  three groups share the machine.
