@@ -152,8 +152,10 @@ flow bars the cell), which keeps the footprint and the pins, so no wire
 changes, and such drivers stay out of the passes; misses left after three
 rounds stop the stage. A trial session on ``leakage-acq-1``'s database read
 0 slew misses with that buffer in LVT (and in SLVT) and no change in setup
-or hold. Release 1.0 has no slew miss, so its leakage ECO is unchanged by
-this step. The step's own stops (misses left after three rounds, or no driver
+or hold. Release 1.0 has no slew miss: ``leakage-3``, ``make leakage`` on
+``route-3`` with the changed script (26 min, 8 threads), swapped no driver
+and wrote the same 26,605 swaps and a database byte-identical to
+``leakage-2``'s. The step's own stops (misses left after three rounds, or no driver
 left to swap) were not exercised on a bad input.
 
 ``leakage-acq-2`` (``make acq-leakage``, 28 min, 6 threads):

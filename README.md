@@ -18,7 +18,10 @@ rebuilt and signed again from this tree: the routed, filled layout of the
 RTL at 5f38dd4 (`cpr`) gave SIGNOFF PASS in `signoff-4` with every figure
 within 2% of `runs/signoff.csv`, and its leakage-recovery ECO (`cpr_eco`,
 26,605 cells swapped to a higher threshold voltage, every cell, place, wire
-and via kept) gave SIGNOFF PASS in `signoff-eco-2`. Release 1.1 (level
+and via kept) gave SIGNOFF PASS in `signoff-eco-2`. The leakage ECO now
+clears slew and capacitance misses first (release 1.1 had 13); release 1.0
+has none, and its rerun with the changed script (`leakage-3`) wrote the
+same 26,605 swaps and a byte-identical database. Release 1.1 (level
 `cpr_acq`) acquires the carrier from any phase. It was built through the
 whole flow at the frozen outline with its own leakage ECO, and its
 leakage-recovered database gave SIGNOFF PASS in `signoff-acq-1` (29
@@ -220,12 +223,6 @@ and `signoff/pending` has no row. What is left:
   run with that limit, `eco-12`, was still routing when this landed.
   Timing margins of release 1.0 stay thin: setup +0.43 ps at SS on `cpr`
   (+1.89 ps on `cpr_eco`) and hold +0.83 ps at FF.
-- The leakage ECO now clears slew and capacitance misses first, by moving
-  their drivers to a faster flavour; release 1.1's routed database had 13
-  such misses at SS on one marker-line buffer. Release 1.0 has none, so its
-  leakage stage should give the same 26,605 swaps, but `make signoff`
-  reruns it (its script changed) and that rerun was not made in this
-  session.
 - Release 1.1's limits (`runs/acquisition.rst`). At power-up beyond 0.4
   degrees per symbol acquisition is not guaranteed: at -0.8 one of 30
   phases failed, because after the first lock the mean follows that column
