@@ -503,6 +503,17 @@ every flop counted as its scan twin, macros aside, unless marked.
      -
      -
 
+   * - ``leakage-3``
+     - 5f38dd4
+     - release 1.0's leakage ECO with the slew repair step: no driver swapped, 26,605 swaps, database identical to ``leakage-2``
+     - 85,251
+     - +1.89 (ECO session)
+     - 0
+     - +0.83 (ECO session)
+     -
+     -
+     -
+
    * - ``signoff-acq-1``
      - rtl/acq
      - whole sign-off of ``cpr_acq`` on ``leakage-acq-2`` with ``--record``: SIGNOFF PASS, 29 checks
