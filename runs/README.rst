@@ -503,6 +503,28 @@ every flop counted as its scan twin, macros aside, unless marked.
      -
      -
 
+   * - ``eco-11``
+     - 5f38dd4
+     - hold ECO on ``route-3``: 51 buffers, 556 nets; router 250, 69, 67, 66, 66, stopped in a stubborn pass for memory
+     -
+     -
+     -
+     -
+     -
+     - 66
+     -
+
+   * - ``eco-12``
+     - 5f38dd4
+     - hold ECO with five passes a round: stopped for the landing in the second pass (156 at 60% of the die)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
    * - ``leakage-3``
      - 5f38dd4
      - release 1.0's leakage ECO with the slew repair step: no driver swapped, 26,605 swaps, database identical to ``leakage-2``

@@ -206,8 +206,24 @@ about 1 h 15 min in, to give the memory to release 1.1's sign-off run. Each rout
 round now ends after five passes (``ECO_ROUTE_ITERATIONS`` in ``flow.mk``,
 ``-droute_end_iter`` of the router), so that the loop reroutes the nets that
 the markers name, with their saved guides, instead of waiting on the
-stubborn passes. ``eco-12``, the first run with that limit, was still
-routing when this record was written.
+stubborn passes.
+
+``eco-12``, the first run with that limit (``make eco FLOW_CORES=4``, on
+``route-3``), made the same repair and reached the router's second pass:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 250.     (first pass)
+       Completing 30% with 221 violations.             (second pass)
+       Completing 60% with 156 violations.
+       elapsed time = 00:20:28, memory = 25967.82 (MB).
+
+Each of the router's passes sweeps the whole die, about 25 minutes at 4
+threads, so one round of five passes takes over an hour and the stage as a
+whole several. We stopped ``eco-12`` there, 1 h 27 min after it started
+(12 min of it held while release 1.1's release run needed the memory),
+because the session had to land. Whether the marker loop clears the last
+violations is still not seen, and the stage stays open.
 
 Leakage recovery
 ----------------

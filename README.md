@@ -220,7 +220,10 @@ and `signoff/pending` has no row. What is left:
   pass, as `eco-9` had; we stopped it to give its memory to release 1.1's
   sign-off. Each routing round now ends after five passes, so that the
   stage reroutes the nets named in the markers (`runs/eco.rst`). Its first
-  run with that limit, `eco-12`, was still routing when this landed.
+  run with that limit, `eco-12`, was stopped for the landing in the
+  router's second pass (250, then 156 at 60% of the die); each pass sweeps
+  the whole die in about 25 minutes at 4 threads, so the marker loop has
+  still not been seen to act.
   Timing margins of release 1.0 stay thin: setup +0.43 ps at SS on `cpr`
   (+1.89 ps on `cpr_eco`) and hold +0.83 ps at FF.
 - Release 1.1's limits (`runs/acquisition.rst`). At power-up beyond 0.4
