@@ -221,7 +221,7 @@ stubborn passes.
 Each of the router's passes sweeps the whole die, about 25 minutes at 4
 threads, so one round of five passes takes over an hour and the stage as a
 whole several. We stopped ``eco-12`` there, 1 h 27 min after it started
-(12 min of it held while release 1.1's release run needed the memory),
+(11 min of it held while release 1.1's release run needed the memory),
 because the session had to land. Whether the marker loop clears the last
 violations is still not seen, and the stage stays open.
 
