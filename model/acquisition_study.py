@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Acquisition study of release 1.1 against 1.0 on the model; prints the tables of runs/acquisition.rst."""
+"""Acquisition studies of releases 1.0 to 1.2 on the model; prints the tables of runs/acquisition.rst."""
 
 import argparse
 import math
@@ -14,7 +14,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cpr_model import RADIUS_INNER, RADIUS_OUTER, Core, rnd6, sat8, slice_pilot  # noqa: E402
+from cpr_model import RADIUS_INNER, RADIUS_OUTER, Core, SlipCorrector, rnd6, sat8, slice_pilot  # noqa: E402
 from scenarios import LEVELS, PILOT_POINTS, FarEnd  # noqa: E402
 
 NOISE = 1.2
@@ -41,6 +41,18 @@ RANDOM_DRAWS = 24
 STATED_OFFSET = 0.4
 EXTRA_DRAWS = (1, 2)
 CURVE_SYMBOLS = 100000
+RELEASES = {"1.0": {}, "1.1": {"acquisition": True}, "1.2": {"acquisition": True, "tracking": True}}
+
+# tracking study
+LONG_HOLD = 1000
+TRACK_OFFSETS = (0.4, 0.5, 0.6, 0.7, 0.8, 0.9, 1.0, 1.1, 1.2)
+TRACK_DRAWS = (0, 1, 2)
+ENABLE_OFFSETS = (0.0, GAPS_OFFSET)
+WRITE_FRAMES = (2, 5)
+LOSS_PILOTS = (2, 5)
+FAULT_POINT = (16, 16)
+WRITE_SYMBOL = 20
+TRACE_PHASE = 45
 
 
 # far ends, channel and the core, one frame at a time
@@ -48,14 +60,16 @@ CURVE_SYMBOLS = 100000
 class Bench:
     def __init__(self, case):
         self.rng = random.Random(case["seed"])
-        self.core = Core(acquisition=case["release"] == "1.1", acquiring_in_mean=case["in_mean"])
+        self.core = Core(**RELEASES[case["release"]], acquiring_in_mean=case["in_mean"])
         self.registers = {0x02: case["gain"], 0x03: WEIGHTINGS[case["weighting"]]}
         self.common = 0.0
         self.walk = math.radians(WALK)
         self.far = [FarEnd(self.rng, self.rng.randrange(1, 128), 0.0, 0.0, noise=NOISE) for _ in range(8)]
         self.lock_trace = [[] for _ in range(8)]
+        self.residual_trace = [[] for _ in range(8)]
         self.residual_peak = [0.0] * 8
         self.after_step = None
+        self.faulty = []
 
     def configure(self, enable):
         self.core.deliver({**self.registers, 0x01: enable})
@@ -70,16 +84,18 @@ class Bench:
         angle = math.degrees(self.far[s].phase + self.common) + self.core.theta[s] * 360 / 65536
         return (angle + 45) % 90 - 45
 
-    def frame(self, watch=()):
+    def frame(self, watch=(), write=None):
         rng = self.rng
         for index in range(64):
+            if write and index == write[0]:
+                self.configure(write[1])
             self.common += rng.gauss(0, self.walk)
             pilot = index == 63
             lanes = []
             for far in self.far:
                 if pilot:
                     point = PILOT_POINTS[far.pilot_quadrant()]
-                    points = (point, point)
+                    points = (FAULT_POINT, FAULT_POINT) if far in self.faulty else (point, point)
                 else:
                     points = ((rng.choice(LEVELS), rng.choice(LEVELS)), (rng.choice(LEVELS), rng.choice(LEVELS)))
                 lanes += far.receive(points, self.common)
@@ -98,8 +114,10 @@ class Bench:
             trace = self.lock_trace[s]
             if corrector.pilots_seen < len(trace):
                 trace.clear()
+                self.residual_trace[s].clear()
             if corrector.pilots_seen > len(trace):
                 trace.append(corrector.locked)
+                self.residual_trace[s].append(self.residual(s))
 
     def first_lock(self, s):
         """First pilot (from the column's enable) in sequence lock, and whether lock was lost after it."""
@@ -147,6 +165,26 @@ def power_up(case):
 
 # scenario (ii): one column enabled beside seven locked ones
 
+def settle(bench, enable, offset, ramp):
+    """Brings the enabled columns to lock near a quarter turn, at the offset by the end."""
+    rng = bench.rng
+    bench.configure(enable)
+    bench.frame()
+    for s in range(8):
+        bench.place(s, 90 * rng.randrange(4) + rng.uniform(-LOCKED_SPREAD, LOCKED_SPREAD), 0.0 if ramp else offset)
+    for _ in range(12):
+        bench.frame()
+
+    # a large offset is reached by a ramp after lock, as in the gaps case
+    if ramp:
+        for frame in range(1, RAMP_FRAMES + 1):
+            for far in bench.far:
+                far.freq = math.radians(offset * frame / RAMP_FRAMES)
+            bench.frame()
+    bench.frame()
+    return all(bench.held(s, 4) for s in range(8) if (enable >> s) & 1)
+
+
 def enable_beside(case):
     bench = Bench(case)
     rng = bench.rng
@@ -155,21 +193,7 @@ def enable_beside(case):
     if small:
         offset = rng.uniform(-SMALL_OFFSET, SMALL_OFFSET)
     others = [s for s in range(8) if s != ENABLED_COLUMN]
-    bench.configure(0xFF & ~(1 << ENABLED_COLUMN))
-    bench.frame()
-    for s in range(8):
-        bench.place(s, 90 * rng.randrange(4) + rng.uniform(-LOCKED_SPREAD, LOCKED_SPREAD), offset if small else 0.0)
-    for _ in range(12):
-        bench.frame()
-
-    # a large offset is reached by a ramp after lock, as in the gaps case
-    if not small:
-        for frame in range(1, RAMP_FRAMES + 1):
-            for far in bench.far:
-                far.freq = math.radians(offset * frame / RAMP_FRAMES)
-            bench.frame()
-    bench.frame()
-    if not all(bench.held(s, 4) for s in others):
+    if not settle(bench, 0xFF & ~(1 << ENABLED_COLUMN), offset, not small):
         return {"setup": False}
     slips = sum(bench.core.slip_count[s] for s in others)
     seen = [len(bench.lock_trace[s]) for s in others]
@@ -207,17 +231,213 @@ def enable_beside(case):
     }
 
 
+# F of a column against its source, every cycle
+
+class FrequencyWatch:
+    def __init__(self, bench, column):
+        self.core = bench.core
+        self.column = column
+        self.cycle = 0
+        self.lock_cycle = None
+        self.at_lock = None
+        self.last_unequal = None
+        self.last_compared = None
+
+    def source(self):
+        core = self.core
+        for j in range(8):
+            if j != self.column and (core.cfg.enable >> j) & 1 and core.correctors[j].locked:
+                return j
+        return None
+
+    def step(self):
+        self.cycle += 1
+        core = self.core
+        if not core.correctors[self.column].locked:
+            return
+        source = self.source()
+        if source is None:
+            return
+        difference = core.freq[self.column] - core.freq[source]
+        if self.lock_cycle is None:
+            self.lock_cycle, self.at_lock = self.cycle, difference
+        self.last_compared = self.cycle
+        if difference:
+            self.last_unequal = self.cycle
+
+    def equal_from(self):
+        """Cycles from the column's first lock after which F stays equal to the source's, None if it never does."""
+        if self.lock_cycle is None or self.last_unequal == self.last_compared:
+            return None
+        return 0 if self.last_unequal is None else self.last_unequal - self.lock_cycle + 1
+
+
+def losses(trace):
+    return [p + 1 for p in range(1, len(trace)) if trace[p - 1] and not trace[p]]
+
+
+# scenario (iii): one column enabled beside seven locked ones, watched long after its lock
+
+def enable_watched(case):
+    bench = Bench(case)
+    offset = case["offset"]
+    others = [s for s in range(8) if s != ENABLED_COLUMN]
+    if not settle(bench, 0xFF & ~(1 << ENABLED_COLUMN), offset, offset != 0):
+        return {"setup": False}
+    slips = sum(bench.core.slip_count[s] for s in others)
+    seen = [len(bench.lock_trace[s]) for s in others]
+
+    bench.configure(0xFF)
+    bench.place(ENABLED_COLUMN, case["phase"], offset)
+    bench.residual_peak = [0.0] * 8
+    watch = FrequencyWatch(bench, ENABLED_COLUMN)
+    bench.after_step = watch.step
+    trace = bench.lock_trace[ENABLED_COLUMN]
+    while True:
+        bench.frame(watch=others)
+        first = trace.index(True) + 1 if True in trace else None
+        if first is None and len(trace) >= CAP or first is not None and len(trace) >= first + LONG_HOLD:
+            break
+
+    lost_at = losses(trace)
+    core = bench.core
+    return {
+        "setup": True,
+        "first": [first],
+        "lost": bool(lost_at),
+        "losses": lost_at,
+        "locked_pilots": sum(trace),
+        "pilots": len(trace),
+        "residual": list(bench.residual_trace[ENABLED_COLUMN]),
+        "lock_trace": list(trace),
+        "at_lock": watch.at_lock,
+        "equal_from": None if lost_at else watch.equal_from(),
+        "slips": sum(core.slip_count[s] for s in others) - slips,
+        "others_lost": sum(not all(bench.lock_trace[s][count:]) for s, count in zip(others, seen)),
+        "peak": max(bench.residual_peak[s] for s in others),
+        "drift": bench.frequency(ENABLED_COLUMN) - bench.frequency(SOURCE_COLUMN),
+    }
+
+
+# scenario (iv): the last locked column disabled while another acquires
+
+def pending_disable(case):
+    bench = Bench(case)
+    offset = case["offset"]
+    if not settle(bench, 0x01, offset, True):
+        return {"setup": False}
+
+    bench.configure(0x03)
+    bench.place(1, case["phase"], offset)
+    for _ in range(case["write"] - 1):
+        bench.frame()
+    window = {"pending": [], "applied": None, "acquiring": not bench.core.correctors[1].locked}
+
+    def watch():
+        core = bench.core
+        error = bench.frequency(1) + offset * 64
+        if core.pending is not None:
+            window["pending"].append(error)
+        elif window["applied"] is None and core.cfg.enable == 0x02:
+            window["applied"] = error
+
+    bench.after_step = watch
+    bench.frame(write=(WRITE_SYMBOL, 0x02))
+    trace = bench.lock_trace[1]
+    while len(trace) < CAP + HOLD and not bench.held(1, HOLD):
+        bench.frame()
+    first, lost = bench.first_lock(1)
+    return {
+        "setup": True,
+        "acquiring": window["acquiring"],
+        "first": [first],
+        "lost": lost,
+        "at_write": window["pending"][0],
+        "pending_worst": max(window["pending"], key=abs),
+        "applied": window["applied"],
+        "final": bench.frequency(1) + offset * 64,
+    }
+
+
+# scenario (v): the source column loses lock while another column tracks it
+
+def source_loss(case):
+    bench = Bench(case)
+    offset = case["offset"]
+    if case["variant"] == "alone":
+        enable, source, column = 0x01, 0, 1
+    else:
+        enable, source, column = 0xFE, SOURCE_COLUMN, ENABLED_COLUMN
+    others = [s for s in range(8) if (enable >> s) & 1 and s != source]
+    if not settle(bench, enable, offset, True):
+        return {"setup": False}
+    slips = sum(bench.core.slip_count[s] for s in others)
+    seen = [len(bench.lock_trace[s]) for s in others]
+
+    # The source's pilots arrive as inner points until it loses lock. The
+    # enable waits until its window needs exactly one bad pilot more than the
+    # chosen loss pilot, because one pilot is already on its way to S2.
+    bench.faulty = [bench.far[source]]
+    corrector = bench.core.correctors[source]
+    remaining = case["loss"] + 1
+    for _ in range(2 * SlipCorrector.WINDOW_PILOTS):
+        if (corrector.window_bad == SlipCorrector.LOSS_COUNT - remaining
+                and corrector.window_pilots <= SlipCorrector.WINDOW_PILOTS - remaining):
+            break
+        bench.frame()
+    else:
+        return {"setup": False}
+    state = {"lost": None, "relocked": None}
+
+    def watch():
+        if state["lost"] is None and not corrector.locked:
+            state["lost"] = bench.core.correctors[column].pilots_seen
+            bench.faulty = []
+        if state["lost"] is not None and state["relocked"] is None and corrector.locked:
+            state["relocked"] = bench.core.correctors[column].pilots_seen
+
+    bench.after_step = watch
+    bench.configure(enable | (1 << column))
+    bench.place(column, case["phase"], offset)
+    trace = bench.lock_trace[column]
+    while len(trace) < CAP + HOLD:
+        bench.frame(watch=others)
+        if bench.held(column, HOLD) and bench.held(source, HOLD) and state["relocked"] is not None:
+            break
+
+    first, lost = bench.first_lock(column)
+    core = bench.core
+    enabled = [s for s in range(8) if (core.cfg.enable >> s) & 1]
+    return {
+        "setup": True,
+        "first": [first],
+        "lost": lost,
+        "source_lost": state["lost"],
+        "tracking": state["lost"] is not None and (first is None or first > state["lost"]),
+        "source_relocked": state["relocked"],
+        "source_held": bench.held(source, HOLD),
+        "slips": sum(core.slip_count[s] for s in others) - slips,
+        "others_lost": sum(not all(bench.lock_trace[s][count:]) for s, count in zip(others, seen)),
+        "spread": max(core.freq[s] for s in enabled) - min(core.freq[s] for s in enabled),
+    }
+
+
+SCENARIOS = {"power_up": power_up, "enable": enable_beside, "enable_watched": enable_watched,
+             "pending_disable": pending_disable, "source_loss": source_loss}
+
+
 def run_case(case):
-    return (power_up if case["scenario"] == "power_up" else enable_beside)(case)
+    return SCENARIOS[case["scenario"]](case)
 
 
-def make_case(scenario, release, weighting, phase, offset, gain=None, in_mean=False, independent=False, draw=0):
+def make_case(scenario, release, weighting, phase, offset, gain=None, in_mean=False, independent=False, draw=0,
+              **more):
     if gain is None:
         gain = GAPS_GAIN if offset == GAPS_OFFSET else RESET_GAIN
-    # the same far ends, noise and walk for both releases and weightings
-    seed = zlib.crc32(repr((scenario, phase, offset, independent, draw)).encode())
+    # the same far ends, noise and walk for every release and weighting
+    seed = zlib.crc32(repr((scenario, phase, offset, independent, draw) + tuple(sorted(more.items()))).encode())
     return {"scenario": scenario, "release": release, "weighting": weighting, "phase": phase,
-            "offset": offset, "gain": gain, "in_mean": in_mean, "independent": independent, "seed": seed}
+            "offset": offset, "gain": gain, "in_mean": in_mean, "independent": independent, "seed": seed, **more}
 
 
 def key(case):
@@ -374,10 +594,7 @@ def offset_label(offset):
     return "small" if offset is None else f"{offset:g}"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--processes", type=int, default=4)
-    arguments = parser.parse_args()
+def acquisition_study(arguments):
     began = time.time()
 
     sweep_offsets = (None, GAPS_OFFSET)
@@ -614,7 +831,319 @@ def main():
     emit(table([["runs", "held", "worst held", "lost", "worst lost"]], rows))
 
     emit("\n%d model runs, %.0f s with %d processes" % (len(cases), time.time() - began, arguments.processes))
-    print("\n".join(out))
+    return out
+
+
+# release 1.2: acquiring columns track the locked frequency
+
+def phase_list(failed, total):
+    if len(failed) == total:
+        return "all"
+    shown = " ".join(f"{phase}/{draw}" for phase, draw in failed[:10])
+    return shown + (f" and {len(failed) - 10} more" if len(failed) > 10 else "")
+
+
+def degrees_per_frame(raw):
+    return raw / 256 * 360 / 65536 * 64
+
+
+def tracking_study(arguments):
+    began = time.time()
+    releases = arguments.releases.split(",")
+    if not set(releases) <= {"1.1", "1.2"}:
+        raise SystemExit("the tracking study runs releases 1.1 and 1.2")
+    signed = [sign * offset for sign in (1, -1) for offset in TRACK_OFFSETS]
+
+    # the 1,000-pilot runs first, so that the pool ends evenly
+    cases = []
+    for release in releases:
+        for weighting in WEIGHTINGS:
+            for offset in ENABLE_OFFSETS:
+                cases += [make_case("enable_watched", release, weighting, phase, offset) for phase in PHASES]
+    for release in releases:
+        for weighting in WEIGHTINGS:
+            for offset in signed:
+                for draw in TRACK_DRAWS:
+                    cases += [make_case("power_up", release, weighting, phase, offset, gain=RESET_GAIN, draw=draw)
+                              for phase in PHASES]
+            for offset in ENABLE_OFFSETS:
+                for draw in EXTRA_DRAWS:
+                    cases += [make_case("enable", release, weighting, phase, offset, draw=draw) for phase in PHASES]
+            for write in WRITE_FRAMES:
+                cases += [make_case("pending_disable", release, weighting, phase, GAPS_OFFSET, write=write)
+                          for phase in PHASES]
+            for variant in ("alone", "beside"):
+                for loss in LOSS_PILOTS:
+                    cases += [make_case("source_loss", release, weighting, phase, GAPS_OFFSET, variant=variant,
+                                        loss=loss) for phase in PHASES]
+    with Pool(arguments.processes) as pool:
+        outcomes = pool.map(run_case, cases, chunksize=1)
+    found = {key(case): result for case, result in zip(cases, outcomes)}
+
+    def result(*arguments, **options):
+        return found[key(make_case(*arguments, **options))]
+
+    out = []
+    emit = out.append
+    emit("Tables written by model/acquisition_study.py --study tracking (releases %s, cap %d pilots)"
+         % (", ".join(releases), CAP))
+
+    # enable beside locked columns, watched long
+    emit(f"\nScenario (iii): column 0 enabled beside seven locked columns, watched for {LONG_HOLD} pilots "
+         "after its first lock. Per release: runs held throughout, worst pilots to lock, runs that lost lock, "
+         "the locked columns' slips, runs with a lock lost and peak residual (deg), and the runs whose F "
+         "equals the source's bit for bit from some cycle after lock to the end, with the latest such cycle\n")
+    header = [["weighting", "offset"], ["", ""]]
+    for release in releases:
+        header[0] += [release, "", "", "", ""]
+        header[1] += ["held", "worst", "lost", "locked columns", "F equal"]
+    rows = []
+    for weighting in WEIGHTINGS:
+        for offset in ENABLE_OFFSETS:
+            row = [weighting, f"{offset:g}"]
+            for release in releases:
+                runs = [result("enable_watched", release, weighting, phase, offset) for phase in PHASES]
+                runs = [run for run in runs if run["setup"]]
+                held = [pilots(run) for run in runs if pilots(run) is not None and not run["lost"]]
+                equal = [run["equal_from"] for run in runs if run["equal_from"] is not None]
+                row += [f"{len(held)}/{len(runs)}", max(held, default="-"), sum(run["lost"] for run in runs),
+                        "%d, %d, %.1f" % (sum(run["slips"] for run in runs),
+                                          sum(run["others_lost"] > 0 for run in runs),
+                                          max(run["peak"] for run in runs)),
+                        f"{len(equal)}, {max(equal)}" if equal else "0"]
+            rows.append(row)
+    emit(table(header, rows))
+
+    # the common-only enable at the gaps offset, phase by phase
+    emit(f"\nScenario (iii), common-only weighting, {GAPS_OFFSET:g} deg/symbol: first lock, first loss, losses "
+         f"within {LONG_HOLD} pilots of the first lock, F against the source at the first lock (deg/frame) and "
+         "the cycle from the first lock on which F stays equal to the source's\n")
+    header = [["phase"], [""]]
+    for release in releases:
+        header[0] += [release, "", "", "", ""]
+        header[1] += ["lock", "lost at", "losses", "F at lock", "F equal from"]
+    rows = []
+    for phase in PHASES:
+        row = [phase]
+        for release in releases:
+            run = result("enable_watched", release, "common", phase, GAPS_OFFSET)
+            if not run["setup"]:
+                row += ["setup", "", "", "", ""]
+                continue
+            row += [pilots(run) or "none", run["losses"][0] if run["losses"] else "-", len(run["losses"]),
+                    "-" if run["at_lock"] is None else "%.2f" % degrees_per_frame(run["at_lock"]),
+                    "-" if run["equal_from"] is None else run["equal_from"]]
+        rows.append(row)
+    emit(table(header, rows))
+
+    # one run pilot by pilot
+    runs = {release: result("enable_watched", release, "common", TRACE_PHASE, GAPS_OFFSET) for release in releases}
+    marks = set()
+    for run in runs.values():
+        if run["setup"] and pilots(run):
+            marks.add(pilots(run))
+            marks.update(run["losses"][:1])
+            relock = [p + 1 for p in range(run["losses"][0], len(run["lock_trace"]))
+                      if run["lock_trace"][p]][:1] if run["losses"] else []
+            marks.update(relock)
+    end = max(marks, default=30) + 3
+    picked = sorted(set(range(1, end + 1, 3)) | marks)
+    emit(f"\nScenario (iii), common-only weighting, {GAPS_OFFSET:g} deg/symbol, phase {TRACE_PHASE}: column 0's "
+         "lock and phase from the quarter turn (deg) at each pilot\n")
+    header = [["pilot"] + [f"{release} {name}" for release in releases for name in ("lock", "phase")]]
+    rows = []
+    for pilot in picked:
+        row = [pilot]
+        for release in releases:
+            run = runs[release]
+            inside = run["setup"] and pilot <= len(run["lock_trace"])
+            row += ["yes" if inside and run["lock_trace"][pilot - 1] else "no",
+                    "%.1f" % run["residual"][pilot - 1] if inside else "-"]
+        rows.append(row)
+    emit(table(header, rows))
+
+    # power-up offsets
+    emit(f"\nScenario (i), power-up, gains 0x{RESET_GAIN:02X}, {len(PHASES)} phases and draws "
+         f"{', '.join(map(str, TRACK_DRAWS))} at each offset: runs failed, the failed runs as phase/draw, "
+         "worst pilots to lock among the others\n")
+    reached, broken = {}, set()
+    for weighting in WEIGHTINGS:
+        for sign in (1, -1):
+            header = [["offset"] + [release for release in releases for _ in range(3)],
+                      [""] + ["failed", "phase/draw", "worst"] * len(releases)]
+            rows = []
+            for offset in TRACK_OFFSETS:
+                row = [f"{sign * offset:g}"]
+                for release in releases:
+                    failed, worst, total = [], [], 0
+                    for draw in TRACK_DRAWS:
+                        for phase in PHASES:
+                            run = result("power_up", release, weighting, phase, sign * offset, gain=RESET_GAIN,
+                                         draw=draw)
+                            total += 1
+                            if pilots(run) is None or run["lost"]:
+                                failed.append((phase, draw))
+                            else:
+                                worst.append(pilots(run))
+                    line = (release, weighting, sign)
+                    if failed:
+                        broken.add(line)
+                    elif line not in broken:
+                        reached[line] = offset
+                    row += [f"{len(failed)}/{total}", phase_list(failed, total), max(worst, default="-")]
+                rows.append(row)
+            emit(f"\n{weighting} weighting, offset {'+' if sign > 0 else '-'}\n")
+            emit(table(header, rows))
+    for release in releases:
+        for weighting in WEIGHTINGS:
+            for sign in (1, -1):
+                offset = reached.get((release, weighting, sign))
+                emit(f"release {release}, {weighting}, {'+' if sign > 0 else '-'}: every run locks and holds up to "
+                     + ("none of the sweep" if offset is None else f"{offset:g}"))
+
+    # power-up runs in which some columns locked and others did not
+    emit("\nPower-up runs in which some columns locked and others did not: F error of the locked and of the "
+         "unlocked columns (deg/frame) and the unlocked columns' phase from the quarter turn, at the end of the run\n")
+
+    def spread(values):
+        return "%.1f to %.1f" % (min(values), max(values)) if values else "-"
+
+    rows = []
+    none_locked = {release: 0 for release in releases}
+    for release in releases:
+        for weighting in WEIGHTINGS:
+            for offset in signed:
+                for draw in TRACK_DRAWS:
+                    for phase in PHASES:
+                        run = result("power_up", release, weighting, phase, offset, gain=RESET_GAIN, draw=draw)
+                        if pilots(run) is not None and not run["lost"]:
+                            continue
+                        if all(first is None for first in run["first"]):
+                            none_locked[release] += 1
+                            continue
+                        inside = [s for s in range(8) if run["first"][s] is not None]
+                        outside = [s for s in range(8) if run["first"][s] is None]
+                        rows.append([release, weighting, f"{offset:g}", phase, draw, cell(run),
+                                     min(run["first"][s] for s in inside),
+                                     "%.1f" % max(abs(run["frequency_error"][s]) for s in inside),
+                                     spread([run["frequency_error"][s] for s in outside]),
+                                     spread([run["residual"][s] for s in outside])])
+    if rows:
+        emit(table([["release", "weighting", "offset", "phase", "draw", "result", "first lock", "locked F error",
+                     "unlocked F error", "unlocked phase"]], rows))
+    emit("failed runs with no column locked by pilot %d: %s"
+         % (CAP, ", ".join(f"{release} {count}" for release, count in none_locked.items())))
+
+    # the last locked column disabled during acquisition
+    emit(f"\nScenario (iv): column 0 locked alone at {GAPS_OFFSET:g} deg/symbol, column 1 enabled at the swept "
+         f"phase, ENABLE = 0x02 written at symbol {WRITE_SYMBOL} of the given frame after the enable. Column 1's "
+         "F error against the offset (deg/frame, largest magnitude over the phases) at the write, while the "
+         "write is pending and when it applies, and its pilots to lock\n")
+    header = [["weighting", "frame"], ["", ""]]
+    for release in releases:
+        header[0] += [release, "", "", "", "", ""]
+        header[1] += ["acquiring", "at write", "pending", "applied", "held", "worst"]
+    rows = []
+    for weighting in WEIGHTINGS:
+        for write in WRITE_FRAMES:
+            row = [weighting, write]
+            for release in releases:
+                runs = [result("pending_disable", release, weighting, phase, GAPS_OFFSET, write=write)
+                        for phase in PHASES]
+                runs = [run for run in runs if run["setup"]]
+                held = [pilots(run) for run in runs if pilots(run) is not None and not run["lost"]]
+
+                def largest(name):
+                    return "%.1f" % max((run[name] for run in runs), key=abs)
+
+                row += [f"{sum(run['acquiring'] for run in runs)}/{len(runs)}", largest("at_write"),
+                        largest("pending_worst"), largest("applied"), f"{len(held)}/{len(runs)}",
+                        max(held, default="-")]
+            rows.append(row)
+    emit(table(header, rows))
+
+    # the source loses lock
+    emit(f"\nScenario (v): the source column's pilots fail until it loses lock at the given pilot of the column "
+         f"that tracks it, at {GAPS_OFFSET:g} deg/symbol. alone: column 0 the only locked column, column 1 "
+         "enabled; beside: columns 1 to 7 locked, column 0 enabled, column 1 the source. Per release: runs in "
+         "which the column was still acquiring at the loss, runs in which it locked and held, its worst pilots "
+         "to lock, the source's worst pilots from its loss to its lock again, the other locked columns' slips "
+         "and runs with a lock lost, and the largest spread of F over the enabled columns at the end\n")
+    header = [["variant", "weighting", "loss"], ["", "", ""]]
+    for release in releases:
+        header[0] += [release, "", "", "", "", ""]
+        header[1] += ["tracking", "held", "worst", "source", "others", "F spread"]
+    rows = []
+    for variant in ("alone", "beside"):
+        for weighting in WEIGHTINGS:
+            for loss in LOSS_PILOTS:
+                row = [variant, weighting, loss]
+                for release in releases:
+                    runs = [result("source_loss", release, weighting, phase, GAPS_OFFSET, variant=variant,
+                                   loss=loss) for phase in PHASES]
+                    runs = [run for run in runs if run["setup"]]
+                    held = [pilots(run) for run in runs
+                            if pilots(run) is not None and not run["lost"] and run["source_held"]]
+                    relock = [run["source_relocked"] - run["source_lost"] for run in runs
+                              if run["source_relocked"] is not None]
+                    row += [f"{sum(run['tracking'] for run in runs)}/{len(runs)}", f"{len(held)}/{len(runs)}",
+                            max(held, default="-"),
+                            max(relock) if len(relock) == len(runs) else f"{len(relock)} relocked",
+                            "%d, %d" % (sum(run["slips"] for run in runs),
+                                        sum(run["others_lost"] > 0 for run in runs)),
+                            max(run["spread"] for run in runs)]
+                rows.append(row)
+    emit(table(header, rows))
+
+    # pilots to lock over every group
+    emit("\nWorst pilots to lock among runs that lock (held / lost afterwards)\n")
+    groups = []
+    for weighting in WEIGHTINGS:
+        for offset in ENABLE_OFFSETS:
+            groups.append((f"enable {weighting} {offset:g}, watched",
+                           lambda r, w=weighting, o=offset: [result("enable_watched", r, w, p, o) for p in PHASES]))
+            for draw in EXTRA_DRAWS:
+                groups.append((f"enable {weighting} {offset:g}, draw {draw}",
+                               lambda r, w=weighting, o=offset, d=draw: [result("enable", r, w, p, o, draw=d)
+                                                                         for p in PHASES]))
+    for weighting in WEIGHTINGS:
+        for offset in signed:
+            groups.append((f"power_up {weighting} {offset:g}",
+                           lambda r, w=weighting, o=offset: [result("power_up", r, w, p, o, gain=RESET_GAIN, draw=d)
+                                                             for d in TRACK_DRAWS for p in PHASES]))
+    for weighting in WEIGHTINGS:
+        groups.append((f"pending disable {weighting}",
+                       lambda r, w=weighting: [result("pending_disable", r, w, p, GAPS_OFFSET, write=f)
+                                               for f in WRITE_FRAMES for p in PHASES]))
+        for variant in ("alone", "beside"):
+            groups.append((f"source loss {variant} {weighting}",
+                           lambda r, w=weighting, v=variant: [result("source_loss", r, w, p, GAPS_OFFSET, variant=v,
+                                                                     loss=n) for n in LOSS_PILOTS for p in PHASES]))
+    header = [["runs"] + [release for release in releases for _ in range(4)],
+              [""] + ["held", "worst held", "lost", "worst lost"] * len(releases)]
+    rows = []
+    for name, runs_of in groups:
+        row = [name]
+        for release in releases:
+            runs = [run for run in runs_of(release) if run.get("setup", True)]
+            held = [pilots(run) for run in runs if pilots(run) is not None and not run["lost"]]
+            lost = [pilots(run) for run in runs if pilots(run) is not None and run["lost"]]
+            row += [f"{len(held)}/{len(runs)}", max(held, default="-"), len(lost), max(lost, default="-")]
+        rows.append(row)
+    emit(table(header, rows))
+
+    emit("\n%d model runs, %.0f s with %d processes" % (len(cases), time.time() - began, arguments.processes))
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--study", choices=("acquisition", "tracking"), default="acquisition")
+    parser.add_argument("--releases", default="1.1,1.2", help="releases of the tracking study")
+    parser.add_argument("--processes", type=int, default=4)
+    arguments = parser.parse_args()
+    study = tracking_study if arguments.study == "tracking" else acquisition_study
+    print("\n".join(study(arguments)))
     return 0
 
 
