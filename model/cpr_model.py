@@ -228,14 +228,18 @@ class Core:
     """Core clock domain. freeze_from stops every carrier-loop error update that
     comes from a symbol presented in that input cycle or later. acquisition
     selects release 1.1: the acquisition detector until sequence lock, the
-    carrier mean over locked columns only, and F loaded at enable.
-    acquiring_in_mean puts acquiring columns back into the carrier mean, for
-    the acquisition study only."""
+    carrier mean over locked columns only, and F loaded at enable. tracking
+    selects release 1.2 on top of it: an acquiring column's F follows the
+    lowest frequency source every cycle. acquiring_in_mean puts acquiring
+    columns back into the carrier mean, for the acquisition study only."""
 
-    def __init__(self, freeze_from=None, acquisition=False, acquiring_in_mean=False):
+    def __init__(self, freeze_from=None, acquisition=False, acquiring_in_mean=False, tracking=False):
+        if tracking and not acquisition:
+            raise ValueError("tracking needs the acquisition detector of release 1.1")
         self.freeze_from = freeze_from
         self.acquisition = acquisition
         self.acquiring_in_mean = acquiring_in_mean
+        self.tracking = tracking
         self.reset(0)
 
     def reset(self, first_cycle):
@@ -362,6 +366,24 @@ class Core:
                   [weight(mean, cfg.wc) + weight(own8[s] >> 1, 1 if a8[s] else cfg.wo) for s in range(8)],
                   [weight(mean, cfg.wc) + (0 if a8[s] else weight(own8[s] >> 1, cfg.wo)) for s in range(8)])
 
+        # Frequency sources: columns enabled in the sets in force and pending,
+        # in sequence lock. The lowest one feeds the enable load and tracking.
+        pending = self.pending if self.pending is not None else cfg
+        source = None
+        if self.acquisition:
+            for j in range(8):
+                if (cfg.enable >> j) & 1 and (pending.enable >> j) & 1 and locked[j]:
+                    source = j
+                    break
+
+        # Release 1.2: a column with a tagged symbol in S7 that is still
+        # acquiring takes the source's F in place of its own before its step,
+        # so that it ends the cycle at the source's F less its own step
+        track = [False] * 8
+        if self.tracking and source is not None:
+            m7, a7 = self.s7[1], self.s7[6]
+            track = [m7[s] and a7[s] for s in range(8)]
+
         # carrier loops
         n9, ev, weighted, weighted_f = self.s9
         if self.freeze_from is not None and n9 >= self.freeze_from:
@@ -371,7 +393,8 @@ class Core:
             advance = (self.freq[s] >> 8) if (s0.valid and (s0.tag >> s) & 1) else 0
             correction = (weighted[s] << cfg.kp) if ev[s] else 0
             new_theta[s] = (self.theta[s] + advance - correction) & 0xFFFF
-            new_freq[s] = sat24(self.freq[s] - (weighted_f[s] << cfg.ki)) if ev[s] else self.freq[s]
+            base = self.freq[source] if track[s] else self.freq[s]
+            new_freq[s] = sat24(base - (weighted_f[s] << cfg.ki)) if ev[s] else base
         new_phasor = [(cos16(t), sin16(t)) for t in self.theta]
 
         # timing loop
@@ -395,12 +418,6 @@ class Core:
             elif now and not was:
                 start, _ = self.disabled_spans[s][-1]
                 self.disabled_spans[s][-1] = (start, k)
-        source = None
-        if self.acquisition:
-            for j in range(8):
-                if (cfg.enable >> j) & 1 and (new_cfg.enable >> j) & 1 and locked[j]:
-                    source = j
-                    break
         for s in range(8):
             if (enabled_now >> s) & 1:
                 loaded = self.freq[source] if source is not None else 0
