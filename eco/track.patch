@@ -40,26 +40,43 @@
    // Phasor lookup
 --- a/cpr_loop_engine.sv
 +++ b/cpr_loop_engine.sv
-@@ -309,9 +309,18 @@
+@@ -31,7 +31,7 @@
+   input  logic                                  stage3_valid,
+   input  logic [NUM_SUBCARRIERS-1:0]            stage3_tag,
+   input  logic [NUM_SUBCARRIERS-1:0]            stage3_acquire,
+-  input  logic [NUM_SUBCARRIERS-1:0]            frequency_source,
++  input  logic [NUM_SUBCARRIERS-1:0]            enable_kept,
+   input  logic [NUM_SUBCARRIERS-1:0][10:0]      phase_error_x,
+   input  logic [NUM_SUBCARRIERS-1:0][10:0]      phase_error_y,
+   input  logic [NUM_SUBCARRIERS-1:0][11:0]      timing_error_x,
+@@ -304,13 +304,23 @@
+     end
+   end
+ 
+-  // Frequency that a newly enabled subcarrier starts from: that of the lowest
+-  // source subcarrier, or 0 without one
++  // Frequency sources: enabled subcarriers with a locked symbol in S7. The
++  // lowest one gives a newly enabled subcarrier its F, and an acquiring one
++  // starts its frequency step from the same F.
++  //
++  // The set comes from the S7 masks rather than the slip correctors' lock
++  // registers, because those paths have almost no setup slack. Select and
++  // data share the set, so a pending disable of the last locked subcarrier
++  // stops the load instead of loading 0.
++  logic [S-1:0]       source;
    logic [S-1:0]       source_first;
    logic [S-1:0][23:0] frequency;
    logic [23:0]        load_frequency;
 +  logic [S-1:0]       track;
  
-   assign source_first = frequency_source & ~(frequency_source - S'(1));
+-  assign source_first = frequency_source & ~(frequency_source - S'(1));
++  assign source = enable_kept & locked_mask7;
++  assign source_first = source & ~(source - S'(1));
++  assign track = mask7 & ~locked_mask7 & {S{|source}};
  
-+  // An acquiring subcarrier with a symbol in S7 starts its frequency step
-+  // from the same source's F. The select is gated by the source set itself,
-+  // because a pending disable of the last locked subcarrier empties the set
-+  // and load_frequency then reads 0. Acquiring is taken from the registered
-+  // S7 masks, not from the slip correctors' lock registers, whose paths have
-+  // almost no setup slack.
-+  assign track = mask7 & ~locked_mask7 & {S{|frequency_source}};
-+
    always_comb begin
      load_frequency = 24'd0;
-     for (int s = 0; s < S; s++)
-@@ -325,6 +334,7 @@
+@@ -325,6 +335,7 @@
        .core_reset(core_reset),
        .column_reset(column_reset[s]),
        .advance(symbol_valid && enable[s]),
@@ -67,3 +84,33 @@
        .proportional_step(proportional9[s]),
        .integral_step(integral9[s]),
        .load_frequency(load_frequency),
+--- a/vreden_cpr.sv
++++ b/vreden_cpr.sv
+@@ -191,12 +191,13 @@
+     );
+   end
+ 
+-  // Carrier and timing loops. A newly enabled subcarrier takes the frequency
+-  // of a locked subcarrier that stays enabled. The pending enables stand for
+-  // config_next, because a column reset happens only in the apply cycle.
+-  logic [S-1:0] frequency_source;
++  // Carrier and timing loops. A newly enabled or acquiring subcarrier takes
++  // the frequency of a locked subcarrier that stays enabled. The pending
++  // enables stand for config_next, because a column reset happens only in the
++  // apply cycle, and the loop engine takes the lock from its own S7 masks.
++  logic [S-1:0] enable_kept;
+ 
+-  assign frequency_source = config_active.enable & config_pending.enable & lock;
++  assign enable_kept = config_active.enable & config_pending.enable;
+ 
+   cpr_loop_engine u_loop_engine (
+     .clk(core_clk),
+@@ -213,7 +214,7 @@
+     .stage3_valid(stage3_valid),
+     .stage3_tag(tag3),
+     .stage3_acquire(acquire),
+-    .frequency_source(frequency_source),
++    .enable_kept(enable_kept),
+     .phase_error_x(phase_error_x),
+     .phase_error_y(phase_error_y),
+     .timing_error_x(timing_error_x),

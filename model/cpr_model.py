@@ -230,8 +230,9 @@ class Core:
     selects release 1.1: the acquisition detector until sequence lock, the
     carrier mean over locked columns only, and F loaded at enable. tracking
     selects release 1.2 on top of it: an acquiring column's F follows the
-    lowest frequency source every cycle. acquiring_in_mean puts acquiring
-    columns back into the carrier mean, for the acquisition study only."""
+    lowest frequency source every cycle, and the sources come from S7.
+    acquiring_in_mean puts acquiring columns back into the carrier mean, for
+    the acquisition study only."""
 
     def __init__(self, freeze_from=None, acquisition=False, acquiring_in_mean=False, tracking=False):
         if tracking and not acquisition:
@@ -286,6 +287,43 @@ class Core:
     def lock_bits(self):
         return sum(1 << s for s in range(8)
                    if self.correctors[s].locked and (self.cfg.enable >> s) & 1)
+
+    # frequency sources
+
+    def frequency_source(self, locked=None, pending_enable=None):
+        """The lowest column enabled in the sets in force and pending and in
+        sequence lock, or None. It feeds the enable load and tracking. Release
+        1.2 takes the lock from the tagged symbols in S7 instead of the
+        correctors, so a column counts as a source only while it has a locked
+        symbol there."""
+        if not self.acquisition:
+            return None
+        if self.tracking:
+            m7, a7 = self.s7[1], self.s7[6]
+            locked = [m7[j] and not a7[j] for j in range(8)]
+        elif locked is None:
+            locked = [c.locked for c in self.correctors]
+        if pending_enable is None:
+            pending_enable = (self.pending if self.pending is not None else self.cfg).enable
+        for j in range(8):
+            if (self.cfg.enable >> j) & 1 and (pending_enable >> j) & 1 and locked[j]:
+                return j
+        return None
+
+    def tracking_columns(self, source):
+        """Release 1.2: a column with a tagged symbol in S7 that is still
+        acquiring starts its frequency step from the source's F, so that it
+        ends the cycle at the source's F less its own step."""
+        if not self.tracking or source is None:
+            return [False] * 8
+        m7, a7 = self.s7[1], self.s7[6]
+        return [m7[s] and a7[s] for s in range(8)]
+
+    def frequency_starts(self, pending_enable=None):
+        """F that each column's frequency step starts from in this cycle."""
+        source = self.frequency_source(pending_enable=pending_enable)
+        track = self.tracking_columns(source)
+        return [self.freq[source] if track[s] else self.freq[s] for s in range(8)]
 
     # one core cycle
 
@@ -366,23 +404,8 @@ class Core:
                   [weight(mean, cfg.wc) + weight(own8[s] >> 1, 1 if a8[s] else cfg.wo) for s in range(8)],
                   [weight(mean, cfg.wc) + (0 if a8[s] else weight(own8[s] >> 1, cfg.wo)) for s in range(8)])
 
-        # Frequency sources: columns enabled in the sets in force and pending,
-        # in sequence lock. The lowest one feeds the enable load and tracking.
-        pending = self.pending if self.pending is not None else cfg
-        source = None
-        if self.acquisition:
-            for j in range(8):
-                if (cfg.enable >> j) & 1 and (pending.enable >> j) & 1 and locked[j]:
-                    source = j
-                    break
-
-        # Release 1.2: a column with a tagged symbol in S7 that is still
-        # acquiring takes the source's F in place of its own before its step,
-        # so that it ends the cycle at the source's F less its own step
-        track = [False] * 8
-        if self.tracking and source is not None:
-            m7, a7 = self.s7[1], self.s7[6]
-            track = [m7[s] and a7[s] for s in range(8)]
+        source = self.frequency_source(locked)
+        track = self.tracking_columns(source)
 
         # carrier loops
         n9, ev, weighted, weighted_f = self.s9
