@@ -910,31 +910,33 @@ def tracking_study(arguments):
                         "%d, %d, %.1f" % (sum(run["slips"] for run in runs),
                                           sum(run["others_lost"] > 0 for run in runs),
                                           max(run["peak"] for run in runs)),
-                        f"{len(equal)}, {max(equal)}" if equal else "0"]
+                        "-" if weighting == "reset" else f"{len(equal)}, {max(equal)}" if equal else "0"]
             rows.append(row)
     emit(table(header, rows))
 
-    # the common-only enable at the gaps offset, phase by phase
-    emit(f"\nScenario (iii), common-only weighting, {GAPS_OFFSET:g} deg/symbol: first lock, first loss, losses "
-         f"within {LONG_HOLD} pilots of the first lock, F against the source at the first lock (deg/frame) and "
-         "the cycle from the first lock on which F stays equal to the source's\n")
-    header = [["phase"], [""]]
-    for release in releases:
-        header[0] += [release, "", "", "", ""]
-        header[1] += ["lock", "lost at", "losses", "F at lock", "F equal from"]
-    rows = []
-    for phase in PHASES:
-        row = [phase]
+    # the common-only enables, phase by phase
+    for offset in ENABLE_OFFSETS:
+        emit(f"\nScenario (iii), common-only weighting, {offset:g} deg/symbol: first lock, first loss, losses "
+             f"within {LONG_HOLD} pilots of the first lock, F against the source at the first lock (deg/frame), "
+             "the cycle from the first lock on which F stays equal to the source's, and column 0's phase from the "
+             "quarter turn at the end of the run (deg)\n")
+        header = [["phase"], [""]]
         for release in releases:
-            run = result("enable_watched", release, "common", phase, GAPS_OFFSET)
-            if not run["setup"]:
-                row += ["setup", "", "", "", ""]
-                continue
-            row += [pilots(run) or "none", run["losses"][0] if run["losses"] else "-", len(run["losses"]),
-                    "-" if run["at_lock"] is None else "%.2f" % degrees_per_frame(run["at_lock"]),
-                    "-" if run["equal_from"] is None else run["equal_from"]]
-        rows.append(row)
-    emit(table(header, rows))
+            header[0] += [release, "", "", "", "", ""]
+            header[1] += ["lock", "lost at", "losses", "F at lock", "F equal from", "phase at end"]
+        rows = []
+        for phase in PHASES:
+            row = [phase]
+            for release in releases:
+                run = result("enable_watched", release, "common", phase, offset)
+                if not run["setup"]:
+                    row += ["setup", "", "", "", "", ""]
+                    continue
+                row += [pilots(run) or "none", run["losses"][0] if run["losses"] else "-", len(run["losses"]),
+                        "-" if run["at_lock"] is None else "%.2f" % degrees_per_frame(run["at_lock"]),
+                        "-" if run["equal_from"] is None else run["equal_from"], "%.1f" % run["residual"][-1]]
+            rows.append(row)
+        emit(table(header, rows))
 
     # one run pilot by pilot
     runs = {release: result("enable_watched", release, "common", TRACE_PHASE, GAPS_OFFSET) for release in releases}
