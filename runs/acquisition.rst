@@ -12,7 +12,9 @@ freeze (release 1.1, ``rtl/acq``).
 8875f2b: 2,724 cycle-exact runs of ``Core()`` (release 1.0) and
 ``Core(acquisition=True)`` (release 1.1), 890 s on 4 processes. The
 generator prints the tables below, which are pasted from its output. Every
-figure in this record is from ``acq-study-2`` unless it names another run.
+figure in this record up to the section on release 1.1's limits is from
+``acq-study-2`` unless it names another run. The sections from there on
+are from ``acq-study-3`` and later runs, which they name.
 
 Earlier runs
 ------------
@@ -537,3 +539,168 @@ is lost after the 32 pilots that follow it is not seen. Beyond the stated
 bound the offset sweep has one draw of far ends, and its failed run at -0.8
 degrees per symbol lies among 29 that held, so the measured limit of 0.75
 is not sharp. The timing loop was not examined.
+
+Release 1.1's limits
+--------------------
+
+Two cases of release 1.1 were seen only briefly in ``acq-study-2``: the
+common-only enable at 3.6 degrees per symbol, and power-up beyond the
+stated 0.4 degrees per symbol. ``acq-study-3`` looks at both more closely.
+It is ``python3 model/acquisition_study.py --study tracking --releases 1.1``
+at 9e39a16, with release 1.1's model unchanged since 8875f2b: 3,960 runs,
+1,040 s on 4 processes.
+
+Scenario (iii) is scenario (ii) watched for 1,000 pilots after column 0's
+first lock instead of 32, at 0 and at 3.6 degrees per symbol. Scenario (i)
+is swept from 0.4 to 1.2 degrees per symbol in steps of 0.1, for both signs
+and both weightings, with three draws of far ends at each of the 30 phases.
+Draw 0 has the far ends of ``acq-study-2``.
+
+Common-only enable at 3.6 degrees per symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Column 0 locks at pilot 8 to 11 in every run, loses lock at pilot 32 to 35
+(25 at phase 18), and then goes on losing and regaining lock, 29 or 30
+times within the 1,000 pilots. At its first lock its F differs from column
+1's by 0.87 to 1.42 degrees per frame, the step that column 1 made in the
+10 cycles before column 0's first update. Phase 45, pilot by pilot:
+
+=====  ========  =========
+pilot  1.1 lock  1.1 phase
+=====  ========  =========
+1      no        -26.9
+4      no        -6.3
+7      no        -1.2
+9      yes       -0.2
+10     yes       0.6
+13     yes       3.3
+16     yes       6.4
+19     yes       9.1
+22     yes       12.6
+25     yes       18.0
+28     yes       21.3
+31     yes       24.5
+33     no        26.4
+34     no        19.6
+37     no        5.4
+40     no        2.9
+42     yes       1.5
+43     yes       1.3
+=====  ========  =========
+
+The phase moves away from the quarter turn by about 1.1 degrees per frame.
+From pilot 25 on it is beyond the 17.35 degrees within which a pilot slices
+as an outer point, and the eighth bad pilot in the corrector's 16-pilot
+window drops the lock at pilot 33. The acquisition detector then pulls the
+phase back with the column's own error, the column locks again at pilot 42,
+and the cycle repeats about every 34 pilots. The seven locked columns had
+no slip and never lost lock (largest phase error 7.1 degrees).
+
+The long watch also shows a slower form of the same fault at 0 degrees per
+symbol. At the common-only weighting 12 of the 30 runs lost lock within the
+1,000 pilots, which the 32 pilots of ``acq-study-2`` could not show. There
+the F that column 0 misses at the enable comes from the laser walk alone,
+so its phase drifts more slowly. At the
+reset weighting the own term closes the difference, and every run held at
+both offsets.
+
+Power-up beyond 0.4 degrees per symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs failed of the 90 at each offset, the failed runs as phase/draw, and
+the worst pilots to lock among the others. Reset weighting, positive and
+negative offsets:
+
+======  ======  =============================================================  =====
+offset  1.1     1.1                                                            1.1
+        failed  phase/draw                                                     worst
+======  ======  =============================================================  =====
+0.4     0/90                                                                   17
+0.5     0/90                                                                   20
+0.6     0/90                                                                   21
+0.7     0/90                                                                   23
+0.8     0/90                                                                   35
+0.9     0/90                                                                   55
+1       0/90                                                                   79
+1.1     31/90   12/0 30/0 33/0 36/0 39/0 42/0 60/0 72/0 75/0 78/0 and 21 more  100
+1.2     90/90   all                                                            -
+======  ======  =============================================================  =====
+
+======  ======  ============================================================  =====
+offset  1.1     1.1                                                           1.1
+        failed  phase/draw                                                    worst
+======  ======  ============================================================  =====
+-0.4    0/90                                                                  17
+-0.5    0/90                                                                  19
+-0.6    0/90                                                                  21
+-0.7    0/90                                                                  22
+-0.8    1/90    27/0                                                          33
+-0.9    0/90                                                                  50
+-1      0/90                                                                  82
+-1.1    46/90   0/0 15/0 24/0 33/0 45/0 48/0 54/0 57/0 63/0 69/0 and 36 more  100
+-1.2    90/90   all                                                           -
+======  ======  ============================================================  =====
+
+Common-only weighting:
+
+======  ======  =============================================================  =====
+offset  1.1     1.1                                                            1.1
+        failed  phase/draw                                                     worst
+======  ======  =============================================================  =====
+0.4     0/90                                                                   17
+0.5     0/90                                                                   20
+0.6     0/90                                                                   21
+0.7     0/90                                                                   23
+0.8     0/90                                                                   32
+0.9     0/90                                                                   55
+1       0/90                                                                   79
+1.1     31/90   12/0 30/0 33/0 36/0 39/0 42/0 60/0 72/0 75/0 78/0 and 21 more  100
+1.2     90/90   all                                                            -
+======  ======  =============================================================  =====
+
+======  ======  ============================================================  =====
+offset  1.1     1.1                                                           1.1
+        failed  phase/draw                                                    worst
+======  ======  ============================================================  =====
+-0.4    0/90                                                                  17
+-0.5    0/90                                                                  19
+-0.6    0/90                                                                  21
+-0.7    0/90                                                                  22
+-0.8    0/90                                                                  31
+-0.9    0/90                                                                  50
+-1      0/90                                                                  81
+-1.1    46/90   0/0 15/0 24/0 33/0 45/0 48/0 54/0 57/0 63/0 69/0 and 36 more  100
+-1.2    90/90   all                                                           -
+======  ======  ============================================================  =====
+
+Every run locked and held up to 1.0 degrees per symbol, except one. That
+is the run at -0.8 degrees per symbol, phase 27, draw 0 (the run of
+``acq-study-2``). One column locked at pilot 14, and the seven others ended
+13.6 degrees per frame short of the offset and 33 to 39 degrees from the
+quarter turn, so they never locked. At 1.1 degrees per symbol 31 and 46 of
+the 90 runs failed for a different reason. The first column locked only at
+pilot 93 to 100, and the others were still acquiring when the run ended at
+pilot 100, with F within 0.6 degrees per frame of the offset and the phase
+within 4 degrees of the quarter turn. At 1.2 no column locked by pilot 100.
+The runs in which some columns locked, from the generator (the ones at 1.1
+degrees per symbol shortened to their range):
+
+=========  ======  ========  =========  ==========  ==============  ================  ==============
+weighting  offset  runs      locked     first lock  locked F error  unlocked F error  unlocked phase
+=========  ======  ========  =========  ==========  ==============  ================  ==============
+reset      -0.8    27/0      1/8        14          0.1             -13.6             -39.2 to -33.0
+reset      1.1     17 runs   1 to 7/8   94 to 100   0.2 to 0.5      0.2 to 0.6        -0.9 to 0.2
+reset      -1.1    28 runs   1 to 7/8   93 to 100   0.0 to 0.2      -0.4 to 0.2       0.9 to 2.9
+common     1.1     17 runs   1 to 7/8   94 to 100   0.2 to 0.5      0.2 to 0.5        -1.1 to 0.1
+common     -1.1    28 runs   1 to 7/8   93 to 100   0.0 to 0.2      -0.2 to 0.2       1.0 to 3.8
+=========  ======  ========  =========  ==========  ==============  ================  ==============
+
+F errors are in degrees per frame against the offset, and phases in degrees
+from the quarter turn, at the end of the run.
+
+The stuck form of the fault thus appeared in 1 of the 1,080 runs at the
+reset weighting from 0.5 to 1.0 degrees per symbol. It needs a first lock
+while the other columns' F is still far from the offset, and the reset
+weighting's own term then moves the locked column's F alone. The
+common-only weighting moves every F by the same common term and had no
+such run. Release 1.1's bound therefore stays at 0.4 degrees per symbol.
