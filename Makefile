@@ -12,6 +12,7 @@ all: bench
 include flow.mk
 include eco/eco.mk
 include eco/acq.mk
+include eco/track_layout.mk
 include eco/track.mk
 
 # Reference model and bench vectors

@@ -21,6 +21,13 @@ ifeq ($(CPR_RELEASE),1.1)
 export VERILOG_FILES = $(addprefix $(CPR_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CPR_ROOT)/design_acq.json))
 export CPR_CORE_SIZE = 214.272 107.460
 endif
+
+# Release 1.2 is resynthesized from its design file for the equivalence proof
+# of its functional ECO, and for the whole flow if the ECO cannot close
+ifeq ($(CPR_RELEASE),1.2)
+export VERILOG_FILES = $(addprefix $(CPR_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CPR_ROOT)/design_track.json))
+export CPR_CORE_SIZE = 214.272 107.460
+endif
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(CPR_CONSTRAINTS_DIR)/flow.sdc
 export CPR_SDC = $(SDC_FILE)

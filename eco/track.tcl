@@ -1,0 +1,322 @@
+# Functional ECO of release 1.2 on release 1.1's signed leakage database
+#
+# Start cells stay where they are. The patch's cells go on free sites beside
+# their loads, with only the fill under them taken out, and only the changed
+# nets are routed. The router's own reading of the start database is kept as
+# the baseline, so that the stage neither clears nor hides markers it did not
+# make. After the route the changed paths are timed on extracted wires and
+# mended by threshold-voltage swaps, which keep every footprint.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CPR_ECO_SOURCE)
+source $::env(CPR_TCL_DIR)/layer_rc.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(CPR_ECO_DIR)/track_lib.tcl
+
+# CPR_ECO_STOP = place ends the stage after placement, with ideal clocks, for
+# a first look on a database without a clock tree
+set stop [expr {[env_var_exists_and_non_empty CPR_ECO_STOP] ? $::env(CPR_ECO_STOP) : ""}]
+set ::clock_tree_built [expr {$stop ne "place"}]
+read_sdc $::env(CPR_SDC)
+if {$stop ne "place"} {
+  set_propagated_clock [all_clocks]
+}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+
+# Markers of the router's checker, by rule, layer and box
+proc eco::markers {name report} {
+  set block [ord::get_db_block]
+  set start [clock seconds]
+  drt::check_drc -output_file $report -marker_name $name
+  set category [$block findMarkerCategory $name]
+  set found [dict create]
+  if {$category ne "NULL"} {
+    foreach marker [$category getAllMarkers] {
+      set box [$marker getBBox]
+      set layer [$marker getTechLayer]
+      set layer_name [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
+      set key [list [[$marker getCategory] getName] $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set nets {}
+      foreach source [$marker getSources] {
+        if {[string match "*dbNet*" $source]} {
+          lappend nets [$source getName]
+        } elseif {[string match "*dbInst*" $source]} {
+          lappend nets "inst:[$source getName]"
+        } elseif {[string match "*dbBTerm*" $source]} {
+          lappend nets "port:[$source getName]"
+        }
+      }
+      dict set found $key $nets
+    }
+  }
+  set stream [open $report]
+  set reported [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  if {$reported != [dict size $found]} {
+    utl::warn FLW 982 "ECO check $name: [dict size $found] distinct markers, $reported in $report"
+  }
+  utl::info FLW 983 "ECO check $name: [dict size $found] markers in [expr {[clock seconds] - $start}] s"
+  return $found
+}
+
+proc eco::write_markers {markers file} {
+  set stream [open $file w]
+  dict for {key nets} $markers {
+    lassign $key rule layer x0 y0 x1 y1
+    puts $stream [format "%s\t%s\t%.3f %.3f %.3f %.3f\t%s" $rule $layer [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] \
+      [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [join $nets " "]]
+  }
+  close $stream
+}
+
+# Router's reading of the start database, before any edit
+set baseline [dict create]
+if {$stop ne "place"} {
+  set baseline [eco::markers Baseline $::env(REPORTS_DIR)/eco_baseline_drc.rpt]
+  eco::write_markers $baseline $::env(RESULTS_DIR)/eco_baseline_markers.tsv
+}
+
+# Cells and places before the patch
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
+if {$stop ne "place"} {
+  global_route -start_incremental
+}
+
+source $::env(CPR_ECO_DIR)/track_patch.tcl
+utl::info FLW 984 "ECO patch: [llength $eco::added] cells added, [dict size $eco::changed] nets changed"
+
+set placed [eco::place_new {eco_frequency_* eco_track_frequency_* eco_track_low_* eco_track_mid_* eco_track_high_* \
+  eco_track_n_* eco_track_[0-9] eco_track_select_* eco_mask7_* eco_locked_mask7_* eco_core_reset_n_* \
+  eco_first_* eco_none_below_* eco_any_below_* eco_source_any_low eco_source_any_high eco_source_any eco_source_?} \
+  [expr {round(1.35 * [$block getDbUnitsPerMicron])}] 4]
+set stream [open $::env(RESULTS_DIR)/eco_cells.tsv w]
+foreach item $placed {
+  lassign $item name master x y distance
+  puts $stream [format "%s\t%s\t%.3f\t%.3f\t%s" $name $master [expr {$x / 1000.0}] [expr {$y / 1000.0}] $distance]
+}
+close $stream
+set stream [open $::env(RESULTS_DIR)/eco_removed_fill.tsv w]
+foreach item $eco::removed_fill {
+  lassign $item name master x y
+  puts $stream [format "%s\t%s\t%.3f\t%.3f" $name $master [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+close $stream
+utl::info FLW 985 "ECO place: [llength $placed] cells placed, [llength $eco::removed_fill] fill cells taken out"
+check_placement -verbose
+
+# No start cell moved or changed
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+    incr moved
+    utl::warn FLW 986 "ECO place: $name moved"
+  }
+}
+if {$moved > 0} {
+  utl::error FLW 987 "ECO place: $moved start cells moved"
+}
+global_connect
+
+# Exceptions of the changed logic, on the names the patch gives
+read_sdc $::env(CPR_CONSTRAINTS_DIR)/track.sdc
+
+# A first look at the changed paths with placement parasitics, before the
+# route (the stage can stop here)
+if {$stop eq "place"} {
+  estimate_parasitics -placement
+  set through [get_pins -of_objects [get_cells eco_*] -filter "direction==output"]
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay max -corner $corner -through $through -format end -group_path_count 10
+  }
+  report_checks -path_delay max -through $through -fields {slew cap} -digits 2
+  report_checks -path_delay min -through $through -format end -group_path_count 5
+  write_db $::env(RESULTS_DIR)/eco_placed.odb
+  exit
+}
+
+# Route the changed nets only. Their old wires go; every other net keeps its
+# wires and loses its guides, which are kept aside in case a marker names it.
+dict for {name net} $eco::changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+set saved_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $eco::changed [$net getName]]} continue
+  set pieces {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend pieces [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  dict set saved_guides [$net getName] $pieces
+  $net clearGuides
+}
+
+set rounds $::env(CPR_ECO_ROUTE_ROUNDS)
+for {set round 1} {1} {incr round} {
+  set start [clock seconds]
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 \
+    -droute_end_iter $::env(CPR_ECO_ROUTE_ITERATIONS)
+  utl::info FLW 988 "ECO route round $round: [expr {[clock seconds] - $start}] s"
+
+  # Markers that the start database did not have
+  set after [eco::markers Round$round $::env(REPORTS_DIR)/eco_check_$round.rpt]
+  set new [dict create]
+  set kept 0
+  dict for {key nets} $after {
+    if {[dict exists $baseline $key]} {
+      incr kept
+    } else {
+      dict set new $key $nets
+    }
+  }
+  eco::write_markers $new $::env(RESULTS_DIR)/eco_new_markers_$round.tsv
+  utl::info FLW 989 "ECO route round $round: [dict size $new] new markers, $kept of [dict size $baseline] baseline markers as before"
+  if {[dict size $new] == 0} break
+  if {$round == $rounds} {
+    utl::error FLW 990 "ECO route: [dict size $new] new markers left after $round rounds"
+  }
+
+  # Route again every net that a new marker names, with its guides back
+  set marked [dict create]
+  dict for {key nets} $new {
+    foreach name $nets {
+      if {[string match "inst:*" $name] || [string match "port:*" $name]} continue
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set marked $name $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $marked [$net getName]]} {
+      $net clearGuides
+    }
+  }
+  set restored 0
+  dict for {name net} $marked {
+    dict set eco::changed $name $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {[llength [$net getGuides]] == 0 && [dict exists $saved_guides $name]} {
+      foreach piece [dict get $saved_guides $name] {
+        lassign $piece layer via_layer x0 y0 x1 y1 congested
+        if {$via_layer eq "NULL"} { set via_layer $layer }
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+        incr restored
+      }
+    }
+  }
+  utl::info FLW 991 "ECO route round $round: [dict size $marked] nets to route again, $restored guides restored"
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill back into the gaps beside the new cells
+filler_placement -prefix ECOFILL_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set stream [open $::env(RESULTS_DIR)/eco_changed_nets.txt w]
+foreach name [lsort [dict keys $eco::changed]] {
+  puts $stream $name
+}
+close $stream
+utl::info FLW 992 "ECO: [dict size $eco::changed] nets changed or rerouted"
+
+# Timing of the changed paths on extracted wires, and threshold-voltage
+# swaps (one flavour faster at a time) on the cells of each failing path
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_after.spef
+}
+
+proc eco::faster {master} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base] && ![regexp {^(BUF|INV)} $base]} {
+    return ${base}_ASAP7_75t_SL
+  }
+  return ""
+}
+
+set swaps {}
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set failing [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  utl::info FLW 993 "ECO timing pass $pass: [llength $failing] failing setup endpoints, worst [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+  if {[llength $failing] == 0} break
+  set cells [dict create]
+  foreach path_end $failing {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [eco::is_sequential $inst]} continue
+      dict set cells [$inst getName] $inst
+    }
+  }
+  set count 0
+  dict for {name inst} $cells {
+    set from [[$inst getMaster] getName]
+    set to [eco::faster $from]
+    if {$to eq ""} continue
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set on_clock 1 }
+    }
+    if {$on_clock} continue
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    lappend swaps [list $name $from $to]
+    incr count
+  }
+  if {$count == 0} {
+    utl::warn FLW 994 "ECO timing: no cell left to swap on the failing paths"
+    break
+  }
+}
+set stream [open $::env(RESULTS_DIR)/eco_swaps.tsv w]
+foreach item $swaps {
+  puts $stream [join $item "\t"]
+}
+close $stream
+utl::info FLW 995 "ECO timing: [llength $swaps] swaps to a faster flavour"
+
+puts "cpr eco: after"
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay max -corner $corner -format end -group_path_count 5
+  report_checks -path_delay min -corner $corner -format end -group_path_count 5
+}
+report_checks -path_delay max -fields {slew cap} -digits 2
+report_worst_slack -max
+report_worst_slack -min
+
+set final [eco::markers Final $::env(REPORTS_DIR)/eco_final_drc.rpt]
+set new 0
+dict for {key nets} $final {
+  if {![dict exists $baseline $key]} { incr new }
+}
+if {$new > 0} {
+  utl::error FLW 996 "ECO: $new new markers after fill and swaps"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

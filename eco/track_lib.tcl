@@ -1,0 +1,493 @@
+# Procedures of the functional ECO: netlist edits by name, and placement of
+# new cells on free sites beside their loads
+
+namespace eval eco {
+  variable added {}
+  variable changed [dict create]
+  variable removed_fill {}
+  variable reach_memo
+  array set reach_memo {}
+}
+
+proc eco::block {} { return [ord::get_db_block] }
+
+proc eco::inst {name} {
+  set inst [[eco::block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 970 "ECO patch: no instance $name"
+  }
+  return $inst
+}
+
+proc eco::net {name} {
+  set net [[eco::block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 971 "ECO patch: no net $name"
+  }
+  return $net
+}
+
+proc eco::note {net} {
+  variable changed
+  dict set changed [$net getName] $net
+}
+
+proc eco::new_net {name} {
+  if {[[eco::block] findNet $name] ne "NULL"} {
+    utl::error FLW 972 "ECO patch: net $name exists already"
+  }
+  set net [odb::dbNet_create [eco::block] $name]
+  eco::note $net
+  return $net
+}
+
+proc eco::add_cell {name master_name connections} {
+  variable added
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 973 "ECO patch: no master $master_name"
+  }
+  set inst [odb::dbInst_create [eco::block] $master $name]
+  foreach {pin net} $connections {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 974 "ECO patch: $master_name has no pin $pin"
+    }
+    $iterm connect $net
+    eco::note $net
+  }
+  lappend added $inst
+  return $inst
+}
+
+proc eco::move_pin {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    eco::note $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  eco::note $net
+}
+
+proc eco::is_sequential {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]
+}
+
+proc eco::is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc eco::is_inverter {inst} {
+  return [regexp {^INV} [[$inst getMaster] getName]]
+}
+
+proc eco::output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc eco::input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc eco::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 975 "ECO patch: net [$net getName] has no driver"
+}
+
+# The register and polarity behind a net, through buffers and inverters: 0
+# when the net carries the register's state, 1 when it carries its inverse
+proc eco::source_of {net} {
+  set polarity 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set found 1
+      set inst [$iterm getInst]
+      if {[eco::is_sequential $inst]} {
+        if {[[$iterm getMTerm] getName] eq "QN"} {
+          set polarity [expr {!$polarity}]
+        }
+        return [list $inst $polarity]
+      }
+      if {[eco::is_inverter $inst]} {
+        set polarity [expr {!$polarity}]
+      } elseif {![eco::is_buffer $inst]} {
+        return [list NULL $polarity]
+      }
+      set net [[eco::input_iterm $inst] getNet]
+      break
+    }
+    if {!$found} {
+      return [list NULL $polarity]
+    }
+  }
+  return [list NULL $polarity]
+}
+
+# The input of a gate that carries a register's state at a polarity
+proc eco::input_from {gate flop polarity} {
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [eco::source_of [$iterm getNet]] source source_polarity
+    if {$source ne "NULL" && [$source getName] eq [$flop getName] && $source_polarity == $polarity} {
+      return $iterm
+    }
+  }
+  utl::error FLW 976 "ECO patch: no input of [$gate getName] carries [$flop getName] at polarity $polarity"
+}
+
+# Nets of a register's output tree through buffers and inverters, with their
+# polarity, and the tree's leaf pins
+proc eco::output_tree {flop} {
+  set qn "NULL"
+  foreach iterm [$flop getITerms] {
+    if {[[$iterm getMTerm] getName] eq "QN"} {
+      set qn [$iterm getNet]
+    }
+  }
+  if {$qn eq "NULL"} {
+    utl::error FLW 977 "ECO patch: [$flop getName] has no QN net"
+  }
+  set nets [list [list $qn 1]]
+  set leaves {}
+  set queue [list [list $qn 1]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net polarity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[eco::is_buffer $inst] || [eco::is_inverter $inst]} {
+        set next [expr {[eco::is_inverter $inst] ? !$polarity : $polarity}]
+        set out [eco::output_net $inst]
+        if {$out ne "NULL"} {
+          lappend nets [list $out $next]
+          lappend queue [list $out $next]
+        }
+      } else {
+        lappend leaves [list $iterm $polarity]
+      }
+    }
+  }
+  return [list $nets $leaves]
+}
+
+# A net with a register's state at a polarity: the output tree's nearest such
+# net, or the output of a new inverter
+proc eco::state_net {flop polarity name} {
+  lassign [eco::output_tree $flop] nets leaves
+  foreach item $nets {
+    lassign $item net net_polarity
+    if {$net_polarity == $polarity} {
+      return $net
+    }
+  }
+  set qn [lindex $nets 0 0]
+  set out [eco::new_net $name]
+  eco::add_cell $name INVx1_ASAP7_75t_R [list A $qn Y $out]
+  return $out
+}
+
+# Which register groups a cell's outputs reach through logic: a carrier
+# loop's frequency register counts as its column's group, any other register,
+# macro or port as other
+proc eco::group_of {flop} {
+  if {[regexp {^u_loop_engine/u_carrier_gen\\\[(\d)\\\]\.u_carrier_loop/frequency\\\[} [$flop getName] -> column]} {
+    return F$column
+  }
+  return other
+}
+
+proc eco::reach {inst} {
+  variable reach_memo
+  set name [$inst getName]
+  if {[info exists reach_memo($name)]} {
+    return $reach_memo($name)
+  }
+  set groups {}
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+    set net [$out getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      lappend groups other
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[eco::is_sequential $load]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend groups [eco::group_of $load]
+        }
+      } elseif {[$load isBlock] || ![[$load getMaster] isCore]} {
+        lappend groups other
+      } else {
+        lappend groups {*}[eco::reach $load]
+      }
+    }
+  }
+  set groups [lsort -unique $groups]
+  set reach_memo($name) $groups
+  return $groups
+}
+
+# Leaf pins of a frequency register's output tree whose logic reaches only
+# its own column's frequency registers (the subtractor and saturation),
+# split by polarity
+proc eco::subtractor_pins {flop column} {
+  lassign [eco::output_tree $flop] nets leaves
+  set true_pins {}
+  set inverted_pins {}
+  foreach item $leaves {
+    lassign $item iterm polarity
+    set inst [$iterm getInst]
+    if {[eco::is_sequential $inst]} continue
+    if {[eco::reach $inst] ne [list F$column]} continue
+    if {$polarity == 0} {
+      lappend true_pins $iterm
+    } else {
+      lappend inverted_pins $iterm
+    }
+  }
+  if {[llength $true_pins] + [llength $inverted_pins] == 0} {
+    utl::error FLW 978 "ECO patch: no subtractor input found on [$flop getName]"
+  }
+  return [list $true_pins $inverted_pins]
+}
+
+# Placement: each new cell on the free site nearest the centre of the cells
+# on its nets, in the rows as they stand. Only fill is taken out under it.
+proc eco::is_fill {master} {
+  return [expr {[$master isFiller] || [string match DECAP* [$master getName]]}]
+}
+
+proc eco::place_new {order halo max_fanout} {
+  variable added
+  variable removed_fill
+  set block [eco::block]
+
+  # Rows by their y, and what stands on each
+  set rows [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set site [$row getSite]
+    set step [$site getWidth]
+    set height [$site getHeight]
+    set x1 [expr {$x + [$row getSiteCount] * $step}]
+    dict lappend rows $y [list $x $x1 $step $height [$row getOrient]]
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+  set height [lindex [dict get $rows [lindex $row_ys 0]] 0 3]
+  set y0 [lindex $row_ys 0]
+
+  set busy [dict create]
+  set fill [dict create]
+  set new_names [dict create]
+  foreach inst $added {
+    dict set new_names [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    set xlo [$box xMin]
+    set xhi [$box xMax]
+    set ylo [$box yMin]
+    set yhi [$box yMax]
+    if {[$inst isBlock]} {
+      set xlo [expr {$xlo - $halo}]
+      set xhi [expr {$xhi + $halo}]
+      set ylo [expr {$ylo - $halo}]
+      set yhi [expr {$yhi + $halo}]
+    }
+    set first [expr {max(0, ($ylo - $y0) / $height)}]
+    set last [expr {($yhi - 1 - $y0) / $height}]
+    for {set r $first} {$r <= $last} {incr r} {
+      set y [expr {$y0 + $r * $height}]
+      if {[eco::is_fill $master]} {
+        dict lappend fill $y [list $xlo $xhi $inst]
+      } else {
+        dict lappend busy $y [list $xlo $xhi]
+      }
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set first [expr {max(0, ([$box yMin] - $y0) / $height)}]
+    set last [expr {([$box yMax] - 1 - $y0) / $height}]
+    for {set r $first} {$r <= $last} {incr r} {
+      dict lappend busy [expr {$y0 + $r * $height}] [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  set placed {}
+  foreach pattern $order {
+    foreach inst $added {
+      if {[$inst isPlaced] || ![string match $pattern [$inst getName]]} continue
+
+      # Centre of the placed cells on the cell's nets, high-fanout nets
+      # aside unless the cell has no other
+      foreach limit [list $max_fanout 1000] {
+        set sx 0.0
+        set sy 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $limit} continue
+          foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+            set box [$neighbour getBBox]
+            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+          }
+        }
+        if {$count > 0} break
+      }
+      if {$count == 0} {
+        utl::error FLW 979 "ECO place: [$inst getName] has no placed neighbour"
+      }
+      set tx [expr {$sx / $count}]
+      set ty [expr {$sy / $count}]
+      set width [[$inst getMaster] getWidth]
+
+      # Nearest gap wide enough, row by row outwards from the target
+      set best ""
+      set best_cost 1e30
+      foreach y [lsort -command [list eco::by_distance $ty $height] $row_ys] {
+        if {abs($y + $height / 2.0 - $ty) > $best_cost} break
+        set intervals {}
+        if {[dict exists $busy $y]} {
+          set intervals [lsort -integer -index 0 [dict get $busy $y]]
+        }
+        foreach segment [dict get $rows $y] {
+          lassign $segment x0 x1 step - orient
+          set start $x0
+          foreach interval [concat $intervals [list [list $x1 $x1]]] {
+            lassign $interval lo hi
+            set end [expr {min($lo, $x1)}]
+            if {$end - $start >= $width} {
+              set want [expr {$tx - $width / 2.0}]
+              set x [expr {max($start, min($want, $end - $width))}]
+              set x [expr {$x0 + int(ceil(($x - $x0) / double($step))) * $step}]
+              if {$x + $width > $end} {
+                set x [expr {$x - $step}]
+              }
+              if {$x >= $start && $x + $width <= $end} {
+                set cost [expr {abs($x + $width / 2.0 - $tx) + abs($y + $height / 2.0 - $ty)}]
+                if {$cost < $best_cost} {
+                  set best_cost $cost
+                  set best [list $x $y $orient]
+                }
+              }
+            }
+            set start [expr {max($start, $hi)}]
+            if {$start >= $x1} break
+          }
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 980 "ECO place: no free site for [$inst getName]"
+      }
+      lassign $best x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict lappend busy $y [list $x [expr {$x + $width}]]
+
+      # Fill under the new cell
+      set kept {}
+      if {[dict exists $fill $y]} {
+        foreach item [dict get $fill $y] {
+          lassign $item lo hi filler
+          if {$lo < $x + $width && $hi > $x} {
+            lappend removed_fill [list [$filler getName] [[$filler getMaster] getName] $lo $y]
+            odb::dbInst_destroy $filler
+          } else {
+            lappend kept $item
+          }
+        }
+        dict set fill $y $kept
+      }
+      lappend placed [list [$inst getName] [[$inst getMaster] getName] $x $y [format %.2f [expr {$best_cost / 1000.0}]]]
+    }
+  }
+  foreach inst $added {
+    if {![$inst isPlaced]} {
+      utl::error FLW 981 "ECO place: [$inst getName] matched no placement pattern"
+    }
+  }
+  return $placed
+}
+
+proc eco::by_distance {target height a b} {
+  set da [expr {abs($a + $height / 2.0 - $target)}]
+  set db [expr {abs($b + $height / 2.0 - $target)}]
+  return [expr {$da < $db ? -1 : ($da > $db ? 1 : ($a < $b ? -1 : ($a > $b ? 1 : 0)))}]
+}
+
+# Centre of a list of placed cells
+proc eco::centre {insts} {
+  set sx 0.0
+  set sy 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+
+# The net of a buffer tree, at a polarity to its root, whose driver is
+# nearest a point
+proc eco::tree_net {root polarity point} {
+  lassign $point px py
+  set best $root
+  set best_distance 1e30
+  set queue [list [list $root 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net net_polarity
+    if {$net_polarity == $polarity} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $px) + abs(([$box yMin] + [$box yMax]) / 2.0 - $py)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[eco::is_buffer $inst] || [eco::is_inverter $inst]} {
+        set out [eco::output_net $inst]
+        if {$out ne "NULL"} {
+          lappend queue [list $out [expr {[eco::is_inverter $inst] ? !$net_polarity : $net_polarity}]]
+        }
+      }
+    }
+  }
+  if {$best_distance == 1e30} {
+    utl::error FLW 997 "ECO patch: no net at polarity $polarity in the tree of [$root getName]"
+  }
+  return $best
+}
