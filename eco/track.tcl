@@ -13,14 +13,11 @@ source $::env(CPR_TCL_DIR)/layer_rc.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(CPR_ECO_DIR)/track_lib.tcl
 
-# CPR_ECO_STOP = place ends the stage after placement, with ideal clocks, for
-# a first look on a database without a clock tree
+# CPR_ECO_STOP = place ends the stage after placement, for a first look
 set stop [expr {[env_var_exists_and_non_empty CPR_ECO_STOP] ? $::env(CPR_ECO_STOP) : ""}]
-set ::clock_tree_built [expr {$stop ne "place"}]
+set ::clock_tree_built 1
 read_sdc $::env(CPR_SDC)
-if {$stop ne "place"} {
-  set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -96,8 +93,8 @@ source $::env(CPR_ECO_DIR)/track_patch.tcl
 utl::info FLW 984 "ECO patch: [llength $eco::added] cells added, [dict size $eco::changed] nets changed"
 
 set placed [eco::place_new {eco_frequency_* eco_track_frequency_* eco_track_low_* eco_track_mid_* eco_track_high_* \
-  eco_track_n_* eco_track_[0-9] eco_track_select_* eco_mask7_* eco_locked_mask7_* eco_core_reset_n_* \
-  eco_first_* eco_none_below_* eco_any_below_* eco_source_any_low eco_source_any_high eco_source_any eco_source_?} \
+  eco_track_n_* eco_track_[0-9] eco_track_select_* eco_mask7_* eco_locked_mask7_* eco_core_reset_n \
+  eco_first_* eco_none_below_* eco_none_from4_* eco_source_any_low eco_source_any_high eco_source_any eco_source_? eco_source_n_*} \
   [expr {round(1.35 * [$block getDbUnitsPerMicron])}] 4]
 set stream [open $::env(RESULTS_DIR)/eco_cells.tsv w]
 foreach item $placed {

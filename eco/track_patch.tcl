@@ -1,41 +1,49 @@
 # Release 1.2 netlist patch on release 1.1's signed database, gate by gate
 #
-# The source set of the frequency loads now comes from the loop engine's
-# registered locked masks, and an acquiring column takes the source's next
-# F at its own frequency register every cycle:
+# An acquiring column takes the next F of the first tracking source at its
+# own frequency register every cycle. The tracking sources come from the
+# loop engine's registered locked masks:
 #
-#   source[s]       = active[s] & pending[s] & locked_mask7[s]
+#   source[s]       = active[s] & pending[s] & locked_mask7[s]  (tracking only)
 #   first[s]        = source[s] & ~|source[s-1:0]
 #   track_frequency = next F of the first source
 #   track[s]        = mask7[s] & ~locked_mask7[s] & |source & ~core_reset
 #   D(F[s])         = track[s] ? track_frequency : next F of column s
 #
-# The source gate keeps its cell and takes the mask for the lock, and a copy
-# of it feeds the new logic. The next F
+# The enable load is left as it is, with its lock-based source. The next F
 # of a column is the net at its register's D pin as built. The procedures are
 # in eco/track_lib.tcl.
 
-# Source set: the lock input of each frequency_source gate moves to the mask
+# Tracking sources: the enable-load source gate's terms with the registered
+# mask in place of the lock, as a NOR of the registers' inverted outputs. The
+# enable load itself keeps its gate and its lock.
 set sources {}
 for {set s 0} {$s < 8} {incr s} {
   set source_net [eco::net "frequency_source\\\[$s\\\]"]
   set lock_flop [eco::inst "u_column_gen\\\[$s\\\].u_column/u_slip_corrector/lock\$_SDFFE_PP0P_"]
   set mask_flop [eco::inst "u_loop_engine/locked_mask7\\\[$s\\\]\$_SDFF_PP0_"]
   set gate [[eco::driver $source_net] getInst]
+  if {![string match AND3x* [[$gate getMaster] getName]]} {
+    utl::error FLW 999 "ECO patch: frequency_source\\\[$s\\\] is driven by [[$gate getMaster] getName], not an AND3"
+  }
   set lock_pin [eco::input_from $gate $lock_flop 0]
-  eco::move_pin $lock_pin [eco::state_net $mask_flop 0 "eco_locked_mask7_$s"]
-
-  # A copy of the gate drives the new logic, so that the enable load's
-  # select keeps its load
-  set copy [eco::new_net eco_source_$s]
   set inputs {}
   foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq [[$lock_pin getMTerm] getName]} {
+      lappend inputs $pin [eco::state_net $mask_flop 1 "eco_source_n_${s}_$pin"]
+      continue
     }
+    lassign [eco::source_of [$iterm getNet]] flop polarity
+    if {$flop eq "NULL"} {
+      utl::error FLW 969 "ECO patch: input $pin of [$gate getName] comes from no register"
+    }
+    lappend inputs $pin [eco::state_net $flop [expr {!$polarity}] "eco_source_n_${s}_$pin"]
   }
-  eco::add_cell eco_source_$s [[$gate getMaster] getName] [concat $inputs [list Y $copy]]
-  lappend sources $copy
+  set source [eco::new_net eco_source_$s]
+  eco::add_cell eco_source_$s NOR3x2_ASAP7_75t_R [concat $inputs [list Y $source]]
+  lappend sources $source
 }
 lassign $sources s0 s1 s2 s3 s4 s5 s6 s7
 
@@ -49,19 +57,23 @@ eco::add_cell eco_source_any OR2x2_ASAP7_75t_R [list A $low B [eco::net eco_sour
 eco::add_cell eco_none_below_1 INVx1_ASAP7_75t_R [list A $s0 Y [eco::new_net eco_none_below_1]]
 eco::add_cell eco_none_below_2 NOR2x1_ASAP7_75t_R [list A $s0 B $s1 Y [eco::new_net eco_none_below_2]]
 eco::add_cell eco_none_below_3 NOR3x1_ASAP7_75t_R [list A $s0 B $s1 C $s2 Y [eco::new_net eco_none_below_3]]
-eco::add_cell eco_none_below_4 INVx1_ASAP7_75t_R [list A $low Y [eco::new_net eco_none_below_4]]
-eco::add_cell eco_none_below_5 NOR2x1_ASAP7_75t_R [list A $low B $s4 Y [eco::new_net eco_none_below_5]]
-eco::add_cell eco_none_below_6 NOR3x1_ASAP7_75t_R [list A $low B $s4 C $s5 Y [eco::new_net eco_none_below_6]]
-eco::add_cell eco_any_below_7 OR4x2_ASAP7_75t_R [list A $low B $s4 C $s5 D $s6 Y [eco::new_net eco_any_below_7]]
-eco::add_cell eco_none_below_7 INVx1_ASAP7_75t_R [list A [eco::net eco_any_below_7] Y [eco::new_net eco_none_below_7]]
+eco::add_cell eco_none_below_4 INVx2_ASAP7_75t_R [list A $low Y [eco::new_net eco_none_below_4]]
+eco::add_cell eco_none_from4_5 INVx1_ASAP7_75t_R [list A $s4 Y [eco::new_net eco_none_from4_5]]
+eco::add_cell eco_none_from4_6 NOR2x1_ASAP7_75t_R [list A $s4 B $s5 Y [eco::new_net eco_none_from4_6]]
+eco::add_cell eco_none_from4_7 NOR3x1_ASAP7_75t_R [list A $s4 B $s5 C $s6 Y [eco::new_net eco_none_from4_7]]
 
 # First source, one strong driver each for the 24 bits of the mux
 set first [list [eco::new_net eco_first_0]]
 eco::add_cell eco_first_0 BUFx6f_ASAP7_75t_R [list A $s0 Y [lindex $first 0]]
-for {set s 1} {$s < 8} {incr s} {
+for {set s 1} {$s < 5} {incr s} {
   lappend first [eco::new_net eco_first_$s]
   eco::add_cell eco_first_$s AND2x6_ASAP7_75t_R [list A [lindex $sources $s] B [eco::net eco_none_below_$s] \
     Y [lindex $first $s]]
+}
+for {set s 5} {$s < 8} {incr s} {
+  lappend first [eco::new_net eco_first_$s]
+  eco::add_cell eco_first_$s AND3x4_ASAP7_75t_R [list A [lindex $sources $s] B [eco::net eco_none_below_4] \
+    C [eco::net eco_none_from4_$s] Y [lindex $first $s]]
 }
 
 # The first source's next F, bit by bit
@@ -101,15 +113,15 @@ foreach iterm [[eco::net core_rst_n_sync] getITerms] {
   set reset_root [eco::output_net $inst]
 }
 
+# The tracking selects take the reset from the root of its tree through a
+# buffer of their own, well ahead of the tree's leaves
+set reset_n [eco::new_net eco_core_reset_n]
+eco::add_cell eco_core_reset_n BUFx4_ASAP7_75t_R [list A $reset_root Y $reset_n]
+
 # Per column: the select, its inverse, and a mux at each frequency register
 for {set s 0} {$s < 8} {incr s} {
   set mask_flop [eco::inst "u_loop_engine/mask7\\\[$s\\\]\$_SDFF_PP0_"]
   set locked_flop [eco::inst "u_loop_engine/locked_mask7\\\[$s\\\]\$_SDFF_PP0_"]
-  set flops {}
-  for {set bit 0} {$bit < 24} {incr bit} {
-    lappend flops [eco::inst "u_loop_engine/u_carrier_gen\\\[$s\\\].u_carrier_loop/frequency\\\[$bit\\\]\$_SDFF_PP0_"]
-  }
-  set reset_n [eco::tree_net $reset_root 0 [eco::centre $flops]]
   set select [eco::new_net eco_track_select_$s]
   eco::add_cell eco_track_select_$s AND4x2_ASAP7_75t_R [list A [eco::state_net $mask_flop 0 "eco_mask7_$s"] \
     B [eco::state_net $locked_flop 1 "eco_locked_mask7_n_$s"] C $any D $reset_n Y $select]
