@@ -23,42 +23,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 
-# Markers of the router's checker, by rule, layer and box
-proc eco::markers {name report} {
-  set block [ord::get_db_block]
-  set start [clock seconds]
-  drt::check_drc -output_file $report -marker_name $name
-  set category [$block findMarkerCategory $name]
-  set found [dict create]
-  if {$category ne "NULL"} {
-    foreach marker [$category getAllMarkers] {
-      set box [$marker getBBox]
-      set layer [$marker getTechLayer]
-      set layer_name [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
-      set key [list [[$marker getCategory] getName] $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      set nets {}
-      foreach source [$marker getSources] {
-        if {[string match "*dbNet*" $source]} {
-          lappend nets [$source getName]
-        } elseif {[string match "*dbInst*" $source]} {
-          lappend nets "inst:[$source getName]"
-        } elseif {[string match "*dbBTerm*" $source]} {
-          lappend nets "port:[$source getName]"
-        }
-      }
-      dict set found $key $nets
-    }
-  }
-  set stream [open $report]
-  set reported [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
-  if {$reported != [dict size $found]} {
-    utl::warn FLW 982 "ECO check $name: [dict size $found] distinct markers, $reported in $report"
-  }
-  utl::info FLW 983 "ECO check $name: [dict size $found] markers in [expr {[clock seconds] - $start}] s"
-  return $found
-}
-
 proc eco::write_markers {markers file} {
   set stream [open $file w]
   dict for {key nets} $markers {
@@ -72,7 +36,8 @@ proc eco::write_markers {markers file} {
 # Router's reading of the start database, before any edit
 set baseline [dict create]
 if {$stop ne "place"} {
-  set baseline [eco::markers Baseline $::env(REPORTS_DIR)/eco_baseline_drc.rpt]
+  set tiles [eco::die_tiles 8 4]
+  set baseline [eco::markers Baseline $::env(REPORTS_DIR)/eco_baseline_drc.rpt $tiles]
   eco::write_markers $baseline $::env(RESULTS_DIR)/eco_baseline_markers.tsv
 }
 
@@ -173,7 +138,8 @@ for {set round 1} {1} {incr round} {
   utl::info FLW 988 "ECO route round $round: [expr {[clock seconds] - $start}] s"
 
   # Markers that the start database did not have
-  set after [eco::markers Round$round $::env(REPORTS_DIR)/eco_check_$round.rpt]
+  set after [eco::markers Round$round $::env(REPORTS_DIR)/eco_check_$round.rpt \
+    [eco::touched_tiles $tiles [dict values $eco::changed] 2000]]
   set new [dict create]
   set kept 0
   dict for {key nets} $after {
@@ -306,7 +272,8 @@ report_checks -path_delay max -fields {slew cap} -digits 2
 report_worst_slack -max
 report_worst_slack -min
 
-set final [eco::markers Final $::env(REPORTS_DIR)/eco_final_drc.rpt]
+set final [eco::markers Final $::env(REPORTS_DIR)/eco_final_drc.rpt \
+  [eco::touched_tiles $tiles [dict values $eco::changed] 2000]]
 set new 0
 dict for {key nets} $final {
   if {![dict exists $baseline $key]} { incr new }

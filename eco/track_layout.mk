@@ -83,3 +83,17 @@ track-signoff:
 
 track-record:
 	$(SIGNOFF) run $(TRACK_CONFIG) --record
+
+# The detailed router's reading of a routed database with no edit (make
+# route-markers MARKERS_DB=...), written to MARKERS_OUT
+MARKERS_DB ?= $(TRACK_SOURCE)
+MARKERS_OUT ?= build/route-markers
+.PHONY: route-markers
+route-markers:
+	test -s $(MARKERS_DB)
+	mkdir -p $(MARKERS_OUT)
+	$(TRACK_ORFS) NUM_CORES=$(TRACK_SYNTH_CORES) FLOW_VARIANT=markers run RUN_SCRIPT=$(CURDIR)/eco/route_markers.tcl \
+		RUN_LOG_NAME_STEM=route_markers CPR_MARKERS_DB=$(abspath $(MARKERS_DB)) CPR_MARKERS_OUT=$(abspath $(MARKERS_OUT)) \
+		CPR_ECO_DIR=$(CURDIR)/eco > $(MARKERS_OUT)/log.txt 2>&1 || { tail -20 $(MARKERS_OUT)/log.txt; exit 1; }
+	grep "FLW-096" $(MARKERS_OUT)/log.txt
+	cut -f1,2 $(MARKERS_OUT)/markers.tsv | sort | uniq -c

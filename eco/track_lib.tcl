@@ -5,8 +5,6 @@ namespace eval eco {
   variable added {}
   variable changed [dict create]
   variable removed_fill {}
-  variable reach_memo
-  array set reach_memo {}
 }
 
 proc eco::block {} { return [ord::get_db_block] }
@@ -204,72 +202,6 @@ proc eco::state_net {flop polarity name} {
   return $out
 }
 
-# Which register groups a cell's outputs reach through logic: a carrier
-# loop's frequency register counts as its column's group, any other register,
-# macro or port as other
-proc eco::group_of {flop} {
-  if {[regexp {^u_loop_engine/u_carrier_gen\\\[(\d)\\\]\.u_carrier_loop/frequency\\\[} [$flop getName] -> column]} {
-    return F$column
-  }
-  return other
-}
-
-proc eco::reach {inst} {
-  variable reach_memo
-  set name [$inst getName]
-  if {[info exists reach_memo($name)]} {
-    return $reach_memo($name)
-  }
-  set groups {}
-  foreach out [$inst getITerms] {
-    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
-    set net [$out getNet]
-    if {[llength [$net getBTerms]] > 0} {
-      lappend groups other
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[eco::is_sequential $load]} {
-        if {[[$iterm getMTerm] getName] eq "D"} {
-          lappend groups [eco::group_of $load]
-        }
-      } elseif {[$load isBlock] || ![[$load getMaster] isCore]} {
-        lappend groups other
-      } else {
-        lappend groups {*}[eco::reach $load]
-      }
-    }
-  }
-  set groups [lsort -unique $groups]
-  set reach_memo($name) $groups
-  return $groups
-}
-
-# Leaf pins of a frequency register's output tree whose logic reaches only
-# its own column's frequency registers (the subtractor and saturation),
-# split by polarity
-proc eco::subtractor_pins {flop column} {
-  lassign [eco::output_tree $flop] nets leaves
-  set true_pins {}
-  set inverted_pins {}
-  foreach item $leaves {
-    lassign $item iterm polarity
-    set inst [$iterm getInst]
-    if {[eco::is_sequential $inst]} continue
-    if {[eco::reach $inst] ne [list F$column]} continue
-    if {$polarity == 0} {
-      lappend true_pins $iterm
-    } else {
-      lappend inverted_pins $iterm
-    }
-  }
-  if {[llength $true_pins] + [llength $inverted_pins] == 0} {
-    utl::error FLW 978 "ECO patch: no subtractor input found on [$flop getName]"
-  }
-  return [list $true_pins $inverted_pins]
-}
-
 # Placement: each new cell on the free site nearest the centre of the cells
 # on its nets, in the rows as they stand. Only fill is taken out under it.
 proc eco::is_fill {master} {
@@ -442,52 +374,79 @@ proc eco::by_distance {target height a b} {
   return [expr {$da < $db ? -1 : ($da > $db ? 1 : ($a < $b ? -1 : ($a > $b ? 1 : 0)))}]
 }
 
-# Centre of a list of placed cells
-proc eco::centre {insts} {
-  set sx 0.0
-  set sy 0.0
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+# Markers of the router's checker, by rule, layer and box. The checker holds
+# its whole window in memory (27 GB for the whole die in one window), so it
+# runs tile by tile.
+proc eco::markers {name report tiles} {
+  set block [ord::get_db_block]
+  set start [clock seconds]
+  set found [dict create]
+  set index 0
+  foreach tile $tiles {
+    incr index
+    drt::check_drc -output_file $report.$index -marker_name $name$index -box $tile
+    set category [$block findMarkerCategory $name$index]
+    if {$category eq "NULL"} continue
+    foreach marker [$category getAllMarkers] {
+      set box [$marker getBBox]
+      set layer [$marker getTechLayer]
+      set layer_name [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
+      set key [list [[$marker getCategory] getName] $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set nets {}
+      foreach source [$marker getSources] {
+        if {[string match "*dbNet*" $source]} {
+          lappend nets [$source getName]
+        } elseif {[string match "*dbInst*" $source]} {
+          lappend nets "inst:[$source getName]"
+        } elseif {[string match "*dbBTerm*" $source]} {
+          lappend nets "port:[$source getName]"
+        }
+      }
+      dict set found $key $nets
+    }
   }
-  return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+  utl::info FLW 983 "ECO check $name: [dict size $found] markers in [llength $tiles] tiles, [expr {[clock seconds] - $start}] s"
+  return $found
 }
 
-# The net of a buffer tree, at a polarity to its root, whose driver is
-# nearest a point
-proc eco::tree_net {root polarity point} {
-  lassign $point px py
-  set best $root
-  set best_distance 1e30
-  set queue [list [list $root 0]]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue item]
-    lassign $item net net_polarity
-    if {$net_polarity == $polarity} {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set box [[$iterm getInst] getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $px) + abs(([$box yMin] + [$box yMax]) / 2.0 - $py)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best $net
-        }
-      }
+# Tiles of the die, and the tiles that a set of nets' pins and wires touch
+proc eco::die_tiles {columns rows} {
+  set die [[ord::get_db_block] getDieArea]
+  set width [expr {([$die xMax] - [$die xMin]) / $columns}]
+  set height [expr {([$die yMax] - [$die yMin]) / $rows}]
+  set tiles {}
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+      set x0 [expr {[$die xMin] + $i * $width}]
+      set y0 [expr {[$die yMin] + $j * $height}]
+      lappend tiles [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
     }
+  }
+  return $tiles
+}
+
+proc eco::touched_tiles {tiles nets margin} {
+  set boxes {}
+  foreach net $nets {
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[eco::is_buffer $inst] || [eco::is_inverter $inst]} {
-        set out [eco::output_net $inst]
-        if {$out ne "NULL"} {
-          lappend queue [list $out [expr {[eco::is_inverter $inst] ? !$net_polarity : $net_polarity}]]
-        }
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set rect [$wire getBBox]
+      if {$rect ne "NULL"} { lappend boxes $rect }
+    }
+  }
+  set touched {}
+  foreach tile $tiles {
+    lassign $tile x0 y0 x1 y1
+    foreach box $boxes {
+      if {[$box xMin] - $margin < $x1 && [$box xMax] + $margin > $x0 &&
+          [$box yMin] - $margin < $y1 && [$box yMax] + $margin > $y0} {
+        lappend touched $tile
+        break
       }
     }
   }
-  if {$best_distance == 1e30} {
-    utl::error FLW 997 "ECO patch: no net at polarity $polarity in the tree of [$root getName]"
-  }
-  return $best
+  return $touched
 }
