@@ -3,8 +3,8 @@
 
 module cpr_tb;
 
-  localparam int MaxCycles = 20480;
-  localparam int MaxRingCycles = 4096;
+  localparam int MaxCycles = 131072;
+  localparam int MaxRingCycles = 32768;
   localparam int MaxReference = 64;
   localparam int MaxGateChanges = 64;
   localparam int MaxAcquisitions = 4;
