@@ -229,10 +229,9 @@ class Core:
     comes from a symbol presented in that input cycle or later. acquisition
     selects release 1.1: the acquisition detector until sequence lock, the
     carrier mean over locked columns only, and F loaded at enable. tracking
-    selects release 1.2 on top of it: an acquiring column's F follows the
-    lowest frequency source every cycle, and the sources come from S7.
-    acquiring_in_mean puts acquiring columns back into the carrier mean, for
-    the acquisition study only."""
+    selects release 1.2 on top of it: an acquiring column takes the next F of
+    the lowest locked column every cycle. acquiring_in_mean puts acquiring
+    columns back into the carrier mean, for the acquisition study only."""
 
     def __init__(self, freeze_from=None, acquisition=False, acquiring_in_mean=False, tracking=False):
         if tracking and not acquisition:
@@ -290,40 +289,50 @@ class Core:
 
     # frequency sources
 
-    def frequency_source(self, locked=None, pending_enable=None):
+    def frequency_source(self, locked=None):
         """The lowest column enabled in the sets in force and pending and in
-        sequence lock, or None. It feeds the enable load and tracking. Release
-        1.2 takes the lock from the tagged symbols in S7 instead of the
-        correctors, so a column counts as a source only while it has a locked
-        symbol there."""
+        sequence lock, or None: the source of the enable load."""
         if not self.acquisition:
             return None
-        if self.tracking:
-            m7, a7 = self.s7[1], self.s7[6]
-            locked = [m7[j] and not a7[j] for j in range(8)]
-        elif locked is None:
+        if locked is None:
             locked = [c.locked for c in self.correctors]
-        if pending_enable is None:
-            pending_enable = (self.pending if self.pending is not None else self.cfg).enable
+        pending = (self.pending if self.pending is not None else self.cfg).enable
         for j in range(8):
-            if (self.cfg.enable >> j) & 1 and (pending_enable >> j) & 1 and locked[j]:
+            if (self.cfg.enable >> j) & 1 and (pending >> j) & 1 and locked[j]:
                 return j
         return None
 
-    def tracking_columns(self, source):
-        """Release 1.2: a column with a tagged symbol in S7 that is still
-        acquiring starts its frequency step from the source's F, so that it
-        ends the cycle at the source's F less its own step."""
-        if not self.tracking or source is None:
-            return [False] * 8
+    def tracking_source(self, pending_enable=None):
+        """Release 1.2: the lowest tracking source, a column enabled in the sets
+        in force and pending with a locked symbol in S7, and the columns with
+        an acquiring symbol there, which take that source's next F."""
+        if not self.tracking:
+            return None, [False] * 8
+        if pending_enable is None:
+            pending_enable = (self.pending if self.pending is not None else self.cfg).enable
         m7, a7 = self.s7[1], self.s7[6]
-        return [m7[s] and a7[s] for s in range(8)]
+        source = None
+        for j in range(8):
+            if (self.cfg.enable >> j) & 1 and (pending_enable >> j) & 1 and m7[j] and not a7[j]:
+                source = j
+                break
+        if source is None:
+            return None, [False] * 8
+        return source, [m7[s] and a7[s] for s in range(8)]
 
-    def frequency_starts(self, pending_enable=None):
-        """F that each column's frequency step starts from in this cycle."""
-        source = self.frequency_source(pending_enable=pending_enable)
-        track = self.tracking_columns(source)
-        return [self.freq[source] if track[s] else self.freq[s] for s in range(8)]
+    def frequency_steps(self):
+        """Each column's next F from its own integral step."""
+        n9, ev, _, weighted_f = self.s9
+        if self.freeze_from is not None and n9 >= self.freeze_from:
+            ev = [False] * 8
+        return [sat24(self.freq[s] - (weighted_f[s] << self.cfg.ki)) if ev[s] else self.freq[s]
+                for s in range(8)]
+
+    def next_frequencies(self, pending_enable=None):
+        """Each column's next F outside an enable, with tracking."""
+        steps = self.frequency_steps()
+        source, track = self.tracking_source(pending_enable)
+        return [steps[source] if track[s] else steps[s] for s in range(8)]
 
     # one core cycle
 
@@ -405,19 +414,18 @@ class Core:
                   [weight(mean, cfg.wc) + (0 if a8[s] else weight(own8[s] >> 1, cfg.wo)) for s in range(8)])
 
         source = self.frequency_source(locked)
-        track = self.tracking_columns(source)
+        track_source, track = self.tracking_source()
 
         # carrier loops
-        n9, ev, weighted, weighted_f = self.s9
+        n9, ev, weighted, _ = self.s9
         if self.freeze_from is not None and n9 >= self.freeze_from:
             ev = [False] * 8
-        new_theta, new_freq = [0] * 8, [0] * 8
+        new_theta = [0] * 8
+        new_freq = self.frequency_steps()
         for s in range(8):
             advance = (self.freq[s] >> 8) if (s0.valid and (s0.tag >> s) & 1) else 0
             correction = (weighted[s] << cfg.kp) if ev[s] else 0
             new_theta[s] = (self.theta[s] + advance - correction) & 0xFFFF
-            base = self.freq[source] if track[s] else self.freq[s]
-            new_freq[s] = sat24(base - (weighted_f[s] << cfg.ki)) if ev[s] else base
         new_phasor = [(cos16(t), sin16(t)) for t in self.theta]
 
         # timing loop
@@ -451,6 +459,12 @@ class Core:
                 for lane in (2 * s, 2 * s + 1):
                     self.previous[lane] = (0, 0, 0, 0)
                     self.previous_floor[lane] = s0.n
+
+        # Release 1.2: a tracking column's register takes the source's next F
+        # ahead of its own step and of the enable load
+        for s in range(8):
+            if track[s]:
+                new_freq[s] = new_freq[track_source]
 
         # commit
         self.s0 = Stage(bool(valid), bool(valid and pilot), new_cfg.enable, k, list(lanes))
