@@ -262,6 +262,23 @@ foreach item $swaps {
 }
 close $stream
 utl::info FLW 995 "ECO timing: [llength $swaps] swaps to a faster flavour"
+set setup_misses [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+if {[llength $setup_misses] > 0} {
+  report_checks -path_delay max -fields {slew cap} -digits 2
+  write_db $::env(RESULTS_DIR)/eco_unclosed.odb
+  utl::error FLW 963 "ECO timing: [llength $setup_misses] setup misses left after the swaps (eco_unclosed.odb)"
+}
+
+# Hold: the patch only lengthens paths, so nothing is repaired here; a miss
+# stops the stage
+set hold_misses [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+if {[llength $hold_misses] > 0} {
+  foreach path_end $hold_misses {
+    puts [format "cpr eco: hold miss %.2f ps at %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
+  utl::error FLW 964 "ECO timing: [llength $hold_misses] hold misses after the route"
+}
 
 puts "cpr eco: after"
 foreach corner $::env(CORNERS) {
