@@ -14,6 +14,7 @@ include eco/eco.mk
 include eco/acq.mk
 include eco/track_layout.mk
 include eco/track.mk
+include ci.mk
 
 # Reference model and bench vectors
 vectors:
