@@ -811,7 +811,7 @@ class Run:
         for entry, deliver, registers in self.windows:
             if entry <= n < deliver:
                 enable = registers.get(0x01, REGISTER_RESET[0x01]) & 0xFF
-                if self.core.frequency_starts(enable) != self.core.frequency_starts():
+                if self.core.next_frequencies(enable) != self.core.next_frequencies():
                     raise ScenarioError(f"{self.name}: the set written in cycle {entry} changes the frequency "
                                         f"that a column tracks before its delivery in cycle {deliver}")
 
@@ -1673,15 +1673,15 @@ LOCK_PILOTS = {
     "1.1": {"sweep": ((11, 13, 12, 13, 8, 8, 8, 8), (12, 13, 13, 9, 8, 8, 8, 11)),
             "radius_edges": (30, 30, 30, 30, 30, 30, 30, 30),
             "drift": 10, "drift_offset": 9, "lower_sources": (10, 8, 8)},
-    "1.2": {"sweep": ((54, 52, 47, 46, 54, 54, 54, 52), (58, 60, 58, 59, 53, 53, 56, 57)),
-            "radius_edges": (33, 33, 33, 33, 33, 33, 33, 33),
+    "1.2": {"sweep": ((21, 27, 25, 25, 26, 26, 27, 28), (23, 24, 25, 23, 25, 24, 18, 22)),
+            "radius_edges": (33, 34, 34, 33, 33, 33, 33, 33),
             "drift": 10, "drift_offset": 9, "lower_sources": (9, 8, 8),
-            "common_only": 9, "pending_disable": 10, "beside": (9, 8, 9, 8, 10, 9), "source_loss": (9, 49)},
+            "common_only": (8, 8, 10, 9, 9, 8, 8), "pending_disable": 9, "beside": (9, 8, 9, 8, 10, 9), "source_loss": (9, 49)},
 }
 
 # common carrier offsets of the two timed acquisitions of acquisition_sweep,
 # degrees per symbol, at both ends of each release's power-up bound
-SWEEP_OFFSETS = {"1.1": (0.3, -0.3), "1.2": (0.8, -0.8)}
+SWEEP_OFFSETS = {"1.1": (0.3, -0.3), "1.2": (0.6, -0.6)}
 
 # own offset of subcarrier 2 in column_drift_offset, degrees per symbol
 DRIFT_OFFSET_STEP = 0.027
@@ -2026,7 +2026,7 @@ def lower_sources(run):
     def source_check(enable, term):
         def check():
             force = run.core.cfg.enable
-            locked = sum(1 << j for j in range(8) if source_locked(run.core)[j])
+            locked = sum(1 << j for j in range(8) if run.core.correctors[j].locked)
             rules = {"model": force & enable & locked, "enable_next": force & locked,
                      "enable_in_force": enable & locked, "locked": force & enable}
             lowest = {rule: (mask & -mask).bit_length() - 1 for rule, mask in rules.items()}
@@ -2035,15 +2035,9 @@ def lower_sources(run):
                                     f"{lowest['model']} also without {term}")
         return check
 
-    # In release 1.2 a column out of force has no locked symbol in S7, so
-    # leaving out the enables in force changes no source there
     run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0xD7)))
     for enable, term in ((0xF6, "enable_next"), (0xF7, "enable_in_force"), (0xFF, "locked")):
-        check = source_check(enable, term) if RELEASE != "1.2" or term != "enable_in_force" else None
-        hooks = {4: lambda enable=enable: run.ring_write(0x01, enable)}
-        if check:
-            hooks[63] = check
-        run.frame(hooks=hooks)
+        run.frame(hooks={4: lambda enable=enable: run.ring_write(0x01, enable), 63: source_check(enable, term)})
     for frame in range(60):
         if all(corrector.locked for corrector in run.core.correctors):
             break
@@ -2053,12 +2047,9 @@ def lower_sources(run):
     run.frames(4)
 
 
-def source_locked(core):
-    """The lock that the frequency source rule reads: the corrector's, or in
-    release 1.2 a locked symbol of the column in S7."""
-    if core.tracking:
-        return [core.s7[1][j] and not core.s7[6][j] for j in range(8)]
-    return [c.locked for c in core.correctors]
+def locked_in_s7(core, s):
+    """Subcarrier s has a locked symbol in S7, so it takes no tracking load."""
+    return core.s7[1][s] and not core.s7[6][s]
 
 
 # release 1.2: an acquiring column's F follows the lowest source every cycle
@@ -2087,35 +2078,42 @@ def frames_until_locked(run, subcarriers, limit=60):
 
 
 def common_only_enable(run):
-    """Every subcarrier at the common offset, then WEIGHT 0x0070 and subcarrier
-    TRACK_COLUMN enabled again TRACK_PHASE degrees from a quarter turn. From its
-    lock on, its F must equal that of column 0, its source, in every cycle for
+    """Every subcarrier at the common offset, then WEIGHT 0x0070, column 0
+    alone, and the other seven enabled again beside it, subcarrier
+    TRACK_COLUMN TRACK_PHASE degrees from a quarter turn. From its lock on,
+    its F must equal that of column 0, its source, in every cycle for
     TRACK_HOLD pilots. Release 1.1 from the same state must lose that lock, and
     an F off by one LSB of the integral step (2 ** KI) must show at the lanes
     within the hold. A smaller offset can stay hidden for good, because F
-    moves in whole integral steps at this weighting."""
+    moves in whole integral steps at this weighting.
+
+    The columns come back together because no own term corrects a locked
+    column's F at this weighting, so F learned at the reset weighting would
+    carry each column's own error away from the common offset."""
     core = run.core
     s = TRACK_COLUMN
     for far in run.far:
         far.freq = math.radians(TRACK_OFFSET)
     run.frames(12)
     run.frame(hooks=after_pilot(lambda: run.ring_write(0x03, 0x70)))
-    run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0xFF & ~(1 << s))))
+    run.frame(hooks=after_pilot(lambda: run.ring_write(0x01, 0x01)))
     run.frames(3)
 
     previous = Shadow(copy.deepcopy(core))
     previous.core.tracking = False
-    seen = {"locked": None, "lost": None}
+    seen = {"locked": set(), "lost": None}
 
     def previous_watch(shadow, run):
-        corrector = shadow.core.correctors[s]
-        if not (shadow.core.cfg.enable >> s) & 1 or not corrector.pilots_seen:
+        correctors = shadow.core.correctors
+        if shadow.core.cfg.enable != 0xFF or not correctors[s].pilots_seen:
             return
-        if corrector.locked and seen["locked"] is None:
-            seen["locked"] = corrector.lock_pilot
-        if not corrector.locked and seen["locked"] is not None:
-            seen["lost"] = corrector.pilots_seen
-            run.shadows.remove(shadow)
+        for column, corrector in enumerate(correctors):
+            if corrector.locked:
+                seen["locked"].add(column)
+            elif column in seen["locked"]:
+                seen["lost"] = (column, correctors[s].pilots_seen)
+                run.shadows.remove(shadow)
+                return
 
     previous.watch = previous_watch
     run.shadows.append(previous)
@@ -2131,7 +2129,7 @@ def common_only_enable(run):
             return
         if equal["from"] is None:
             equal["from"] = run.cycle
-        if equal["off"] is None and source_locked(core)[s]:
+        if equal["off"] is None and locked_in_s7(core, s):
             # the load has stopped, so nothing brings the offset back
             off = Shadow(copy.deepcopy(core))
             off.core.freq[s] += 1 << core.cfg.ki
@@ -2146,9 +2144,10 @@ def common_only_enable(run):
             run.shadows.remove(off)
 
     run.watches.append(frequency_watch)
-    run.frame(hooks={1: lambda: check_enabled(run, 0xFF, 1 << s)})
-    frames_until_locked(run, [s])
-    run.expect_lock([s], LOCK_PILOTS[RELEASE]["common_only"])
+    run.frame(hooks={1: lambda: check_enabled(run, 0xFF, 0xFE)})
+    frames_until_locked(run, range(8))
+    for column, lock_pilot in zip(range(1, 8), LOCK_PILOTS[RELEASE]["common_only"]):
+        run.expect_lock([column], lock_pilot)
     first = run.pilots_seen(s)
     while run.pilots_seen(s) < first + TRACK_HOLD:
         hooks = {}
@@ -2156,10 +2155,11 @@ def common_only_enable(run):
             hooks = {30: lambda: [run.ring_read(a) for a in (0x07, 0x10 + s, 0x18 + s)]}
         run.frame(hooks=hooks)
     run.watches.remove(frequency_watch)
+    if len(set(core.freq)) != 1:
+        raise ScenarioError(f"{run.name}: the columns end the hold with F {core.freq}")
 
     if seen["lost"] is None:
-        raise ScenarioError(f"{run.name}: release 1.1 keeps the lock of subcarrier {s} "
-                            f"(locked at pilot {seen['locked']})")
+        raise ScenarioError(f"{run.name}: release 1.1 keeps every lock through the hold")
     if previous in run.shadows:
         run.shadows.remove(previous)
     off = equal["off"]
@@ -2197,7 +2197,7 @@ def pending_disable(run):
 
     def window_watch():
         if core.pending is not None and core.pending.enable == 0x02:
-            if core.frequency_source() is not None or core.freq[1] != core.freq[0]:
+            if core.tracking_source()[0] is not None or core.freq[1] != core.freq[0]:
                 raise ScenarioError(f"{run.name}: column 1 is still loaded, or off column 0, in cycle {run.cycle}")
             state["window"] += 1
             if state["zero"] is None:
@@ -2288,8 +2288,8 @@ def source_loss(run):
     sources = []
 
     def source_watch():
-        if core.tracking_columns(core.frequency_source())[0]:
-            source = core.frequency_source()
+        source, track = core.tracking_source()
+        if track[0]:
             if not sources or sources[-1][1] != source:
                 sources.append((run.cycle, source, core.freq[1], core.freq[2]))
 
@@ -2389,9 +2389,10 @@ def run_column_drift_offset():
         run.idle(120)
         for address in [0x07] + list(range(0x10, 0x20)):
             run.ring_read(address)
-        run.description += (f"; then WEIGHT 0x0070 and subcarrier {TRACK_COLUMN} enabled again {TRACK_PHASE} degrees "
-                            f"from a quarter turn, locked with F equal to column 0's for {TRACK_HOLD} pilots (release "
-                            f"1.1 locks at pilot {seen['locked']} and loses it by pilot {seen['lost']}), ENABLE "
+        run.description += (f"; then WEIGHT 0x0070, column 0 alone, and the others enabled again, subcarrier "
+                            f"{TRACK_COLUMN} {TRACK_PHASE} degrees from a quarter turn, locked with F equal to column "
+                            f"0's for {TRACK_HOLD} pilots (release "
+                            f"1.1 loses the lock of column {seen['lost'][0]} by pilot {seen['lost'][1]}), ENABLE "
                             "written 0x02 while subcarrier 1 acquires beside locked column 0, and column 1 losing "
                             "lock while column 0 tracks it")
     run.finish(tail=80)
