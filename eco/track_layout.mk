@@ -12,8 +12,8 @@ TRACK_SOURCE_SPEF = $(ACQ_RESULTS)/leakage/6_final.spef
 
 # The route stage takes every thread while it holds the memory lock
 TRACK_ECO_CORES = 15
-TRACK_ROUTE_ROUNDS = 4
-TRACK_ROUTE_ITERATIONS = 5
+TRACK_ROUTE_ROUNDS = 3
+TRACK_ROUTE_ITERATIONS = 3
 TRACK_SYNTH_CORES = 4
 TRACK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
