@@ -54,7 +54,7 @@
    input  logic [NUM_SUBCARRIERS-1:0][10:0]      phase_error_x,
    input  logic [NUM_SUBCARRIERS-1:0][10:0]      phase_error_y,
    input  logic [NUM_SUBCARRIERS-1:0][11:0]      timing_error_x,
-@@ -318,6 +319,29 @@
+@@ -318,6 +319,43 @@
        load_frequency = load_frequency | (frequency[s] & {24{source_first[s]}});
    end
  
@@ -81,10 +81,24 @@
 +      track_frequency = track_frequency | (frequency_step[s] & {24{track_first[s]}});
 +  end
 +
++  // The layout declares false paths from the enable load and the core reset
++  // through a source's next F into another column's F, and rests them on
++  // these three properties
++  for (genvar s = 0; s < S; s++) begin : g_track_check
++    enable_load_not_source: assert property (@(posedge clk) !(column_reset[s] && track_source[s]))
++      else $error("subcarrier %0d is a tracking source in its enable load", s);
++
++    enable_load_then_not_source: assert property (@(posedge clk) column_reset[s] |=> !track_source[s])
++      else $error("subcarrier %0d is a tracking source in the cycle after its enable load", s);
++  end
++
++  no_track_after_reset: assert property (@(posedge clk) core_reset |=> core_reset || track == '0)
++    else $error("a subcarrier tracks in the first cycle after the core reset");
++
    // S10 and S11: carrier loops
    for (genvar s = 0; s < S; s++) begin : u_carrier_gen
      cpr_carrier_loop u_carrier_loop (
-@@ -325,10 +349,13 @@
+@@ -325,10 +363,13 @@
        .core_reset(core_reset),
        .column_reset(column_reset[s]),
        .advance(symbol_valid && enable[s]),

@@ -76,3 +76,10 @@ reason = "four-phase request and acknowledge levels of the configuration and sna
 scheme = "qualified"
 from = ["u_ring_node/config_shadow*", "u_ring_node/snapshot_core*"]
 reason = "configuration shadow and counter snapshot, held from the request until the synchronized acknowledge is seen"
+
+# The layout's false paths into the tracked F rest on the assertions in the
+# patched loop engine, and this deliberate bug makes the first one fire
+[[fault]]
+patch = "tests/faults/track_source_in_enable_load.patch"
+build = "make track-rtl"
+fails = "bench:run/test=workload"
