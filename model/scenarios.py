@@ -2082,9 +2082,9 @@ def common_only_enable(run):
     alone, and the other seven enabled again beside it, subcarrier
     TRACK_COLUMN TRACK_PHASE degrees from a quarter turn. From its lock on,
     its F must equal that of column 0, its source, in every cycle for
-    TRACK_HOLD pilots. Release 1.1 from the same state must lose that lock, and
-    an F off by one LSB of the integral step (2 ** KI) must show at the lanes
-    within the hold. A smaller offset can stay hidden for good, because F
+    TRACK_HOLD pilots, and every F must be column 0's at the end. Release 1.1
+    from the same state must lose some lock in the hold, and an F off by one
+    LSB of the integral step (2 ** KI) must show at the lanes within it. A smaller offset can stay hidden for good, because F
     moves in whole integral steps at this weighting.
 
     The columns come back together because no own term corrects a locked
