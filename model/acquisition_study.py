@@ -50,9 +50,41 @@ TRACK_DRAWS = (0, 1, 2)
 ENABLE_OFFSETS = (0.0, GAPS_OFFSET)
 WRITE_FRAMES = (2, 5)
 LOSS_PILOTS = (2, 5)
-FAULT_POINT = (16, 16)
+BAD_PILOT = (16, 16)
 WRITE_SYMBOL = 20
 TRACE_PHASE = 45
+
+
+# faulty forms of the release 1.2 rule, to see the study's figures fail on them
+
+class SelectInForce(Core):
+    """Tracking selected from the enables in force alone, the data still from the pending set."""
+
+    def step(self, *arguments):
+        m7, a7 = self.s7[1], self.s7[6]
+        selected = any((self.cfg.enable >> j) & 1 and m7[j] and not a7[j] for j in range(8))
+        source, _ = self.tracking_source()
+        track = [m7[s] and a7[s] for s in range(8)]
+        super().step(*arguments)
+        if selected and source is None:
+            for s in range(8):
+                if track[s]:
+                    self.freq[s] = 0
+
+
+class LoadsPresentF(Core):
+    """A tracking column takes the source's F of this cycle, not its next F."""
+
+    def step(self, *arguments):
+        source, track = self.tracking_source()
+        present = list(self.freq)
+        super().step(*arguments)
+        for s in range(8):
+            if track[s]:
+                self.freq[s] = present[source]
+
+
+FAULTS = {None: Core, "select in force": SelectInForce, "present F": LoadsPresentF}
 
 
 # far ends, channel and the core, one frame at a time
@@ -60,7 +92,8 @@ TRACE_PHASE = 45
 class Bench:
     def __init__(self, case):
         self.rng = random.Random(case["seed"])
-        self.core = Core(**RELEASES[case["release"]], acquiring_in_mean=case["in_mean"])
+        core = FAULTS[case.get("fault")]
+        self.core = core(**RELEASES[case["release"]], acquiring_in_mean=case["in_mean"])
         self.registers = {0x02: case["gain"], 0x03: WEIGHTINGS[case["weighting"]]}
         self.common = 0.0
         self.walk = math.radians(WALK)
@@ -69,7 +102,7 @@ class Bench:
         self.residual_trace = [[] for _ in range(8)]
         self.residual_peak = [0.0] * 8
         self.after_step = None
-        self.faulty = []
+        self.bad_pilots = []
 
     def configure(self, enable):
         self.core.deliver({**self.registers, 0x01: enable})
@@ -95,7 +128,7 @@ class Bench:
             for far in self.far:
                 if pilot:
                     point = PILOT_POINTS[far.pilot_quadrant()]
-                    points = (FAULT_POINT, FAULT_POINT) if far in self.faulty else (point, point)
+                    points = (BAD_PILOT, BAD_PILOT) if far in self.bad_pilots else (point, point)
                 else:
                     points = ((rng.choice(LEVELS), rng.choice(LEVELS)), (rng.choice(LEVELS), rng.choice(LEVELS)))
                 lanes += far.receive(points, self.common)
@@ -377,7 +410,7 @@ def source_loss(case):
     # The source's pilots arrive as inner points until it loses lock. The
     # enable waits until its window needs exactly one bad pilot more than the
     # chosen loss pilot, because one pilot is already on its way to S2.
-    bench.faulty = [bench.far[source]]
+    bench.bad_pilots = [bench.far[source]]
     corrector = bench.core.correctors[source]
     remaining = case["loss"] + 1
     for _ in range(2 * SlipCorrector.WINDOW_PILOTS):
@@ -392,7 +425,7 @@ def source_loss(case):
     def watch():
         if state["lost"] is None and not corrector.locked:
             state["lost"] = bench.core.correctors[column].pilots_seen
-            bench.faulty = []
+            bench.bad_pilots = []
         if state["lost"] is not None and state["relocked"] is None and corrector.locked:
             state["relocked"] = bench.core.correctors[column].pilots_seen
 
@@ -434,8 +467,9 @@ def make_case(scenario, release, weighting, phase, offset, gain=None, in_mean=Fa
               **more):
     if gain is None:
         gain = GAPS_GAIN if offset == GAPS_OFFSET else RESET_GAIN
-    # the same far ends, noise and walk for every release and weighting
-    seed = zlib.crc32(repr((scenario, phase, offset, independent, draw) + tuple(sorted(more.items()))).encode())
+    # the same far ends, noise and walk for every release, weighting and fault
+    drawn = tuple(sorted((name, value) for name, value in more.items() if name != "fault"))
+    seed = zlib.crc32(repr((scenario, phase, offset, independent, draw) + drawn).encode())
     return {"scenario": scenario, "release": release, "weighting": weighting, "phase": phase,
             "offset": offset, "gain": gain, "in_mean": in_mean, "independent": independent, "seed": seed, **more}
 
@@ -1138,13 +1172,59 @@ def tracking_study(arguments):
     return out
 
 
+def fault_study(arguments):
+    began = time.time()
+    # the faultless runs repeat those of the tracking study
+    cases = []
+    for fault in ("present F", None):
+        cases += [make_case("enable_watched", "1.2", "common", phase, GAPS_OFFSET, fault=fault) for phase in PHASES]
+    for fault in ("select in force", None):
+        cases += [make_case("pending_disable", "1.2", "common", phase, GAPS_OFFSET, write=write, fault=fault)
+                  for write in WRITE_FRAMES for phase in PHASES]
+    with Pool(arguments.processes) as pool:
+        outcomes = pool.map(run_case, cases, chunksize=1)
+    found = {key(case): result for case, result in zip(cases, outcomes)}
+
+    out = []
+    emit = out.append
+    emit("Tables written by model/acquisition_study.py --study faults (release 1.2, common-only weighting, "
+         f"{GAPS_OFFSET:g} deg/symbol)")
+    emit(f"\nScenario (iii) with the rule as modelled and with a tracking column loaded with the source's F of the "
+         f"cycle instead of its next F: runs held for {LONG_HOLD} pilots, runs with F equal to the source's from "
+         "some cycle after lock to the end, largest F difference at the first lock (raw units), first loss\n")
+    rows = []
+    for fault in (None, "present F"):
+        runs = [found[key(make_case("enable_watched", "1.2", "common", phase, GAPS_OFFSET, fault=fault))]
+                for phase in PHASES]
+        held = [run for run in runs if pilots(run) is not None and not run["lost"]]
+        lost = [run["losses"][0] for run in runs if run["losses"]]
+        rows.append([fault or "as modelled", f"{len(held)}/{len(runs)}",
+                     f"{sum(run['equal_from'] is not None for run in runs)}/{len(runs)}",
+                     max(abs(run["at_lock"]) for run in runs if run["at_lock"] is not None),
+                     min(lost, default="-")])
+    emit(table([["rule", "held", "F equal", "F at lock", "first loss"]], rows))
+    emit(f"\nScenario (iv) with the rule as modelled and with the tracking select taken from the enables in force "
+         "alone: largest F error against the offset while the write is pending (deg/frame), runs that lock and "
+         "hold\n")
+    rows = []
+    for fault in (None, "select in force"):
+        runs = [found[key(make_case("pending_disable", "1.2", "common", phase, GAPS_OFFSET, write=write,
+                                    fault=fault))] for write in WRITE_FRAMES for phase in PHASES]
+        held = [run for run in runs if pilots(run) is not None and not run["lost"]]
+        rows.append([fault or "as modelled", "%.1f" % max((run["pending_worst"] for run in runs), key=abs),
+                     f"{len(held)}/{len(runs)}"])
+    emit(table([["rule", "pending", "held"]], rows))
+    emit("\n%d model runs, %.0f s with %d processes" % (len(cases), time.time() - began, arguments.processes))
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--study", choices=("acquisition", "tracking"), default="acquisition")
+    parser.add_argument("--study", choices=("acquisition", "tracking", "faults"), default="acquisition")
     parser.add_argument("--releases", default="1.1,1.2", help="releases of the tracking study")
     parser.add_argument("--processes", type=int, default=4)
     arguments = parser.parse_args()
-    study = tracking_study if arguments.study == "tracking" else acquisition_study
+    study = {"acquisition": acquisition_study, "tracking": tracking_study, "faults": fault_study}[arguments.study]
     print("\n".join(study(arguments)))
     return 0
 
