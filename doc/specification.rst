@@ -24,8 +24,13 @@ commit.
 
 Release 1.1 is release 1.0 with carrier acquisition from any phase. Its RTL
 is in ``rtl/acq`` and its reason is the acquisition study
-(``runs/acquisition.rst``). This document covers both levels. Text that
-belongs to release 1.1 alone says so, and everything else holds for both.
+(``runs/acquisition.rst``). Release 1.2 is release 1.1 in which an acquiring
+column's frequency follows a locked column's in every cycle. Its RTL is
+release 1.1's with the patch ``eco/track.patch`` (level ``cpr_track``,
+``design_track.json``), and its reason is the same study. This document
+covers the three levels. Text marked as release 1.1 also holds for release
+1.2 unless it says otherwise, text that belongs to release 1.2 alone says
+so, and everything else holds for all three.
 
 Units
 -----
@@ -301,7 +306,9 @@ sin(i * pi / 128) + 0.5))`` for i = 0 to 64. With j = theta[15:8], q =
 j[7:6] and i = j[5:0], ``sin16`` is T[i], T[64 - i], -T[i] and -T[64 - i]
 in quadrants 0 to 3, and ``cos16(theta) = sin16(theta + 0x4000)``. A column
 reset sets theta and F to 0 and the phasor to (63, 0). In release 1.1 the
-column reset at an enable loads F instead (see below).
+column reset at an enable loads F instead (see below), and in release 1.2
+an acquiring column's F can take a locked column's next F (see Frequency
+tracking).
 
 Timing loop
 ~~~~~~~~~~~
@@ -347,6 +354,8 @@ one and is in sequence lock, with F_j as it is in the apply cycle *k*
 core reset. A column enabled beside locked ones thus starts at their carrier
 offset, and its phase at 0.
 
+Release 1.2 keeps this load exactly as in release 1.1.
+
 When a subcarrier is disabled, its gate stays open until the last tagged
 symbol has left S3, and then closes. The gate is also held open through the
 whole core reset, so every column resets. Lock, slip and pilot-error signals
@@ -358,6 +367,63 @@ The output lanes of subcarrier *s* in cycle *u* are zero unless the
 subcarrier was enabled for every input cycle from *u* - *L* to *u* - 2
 (that is, ``CFG`` enables in cycles *u* - *L* + 1 to *u* - 1). A lane also
 reads zero in every cycle where ``sym_out_valid`` is 0.
+
+Frequency tracking (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 an acquiring column gets a locked column's F only once, at
+its enable. Its first update comes 10 cycles later, and whatever the source
+moved in between stays with it, because an acquiring column's own error
+never enters F. At the common-only weighting that difference is never
+closed (see Carrier acquisition). In release 1.2 an acquiring column takes a
+locked column's F in every cycle instead, until its own lock reaches S7.
+
+Tracking has a source set of its own, built from registers that the loop
+engine already holds. In cycle *k* column *j* is a tracking source when it
+is enabled in ``CFG`` and in the pending set (``en_j``, ``pen_j``, with the
+pending set taken as ``CFG`` while none is pending), and S7 holds a tagged
+symbol of *j* that is not acquiring. ``m7_j`` and ``a7_j`` are the ``m_s``
+and ``a_s`` that travel with the symbol in S7:
+
+| t_j = en_j and pen_j and m7_j and not a7_j
+
+A column *s* tracks in cycle *k* when S7 holds a tagged, acquiring symbol of
+*s* and the set is not empty:
+
+| r_s = m7_s and a7_s and (any t_j set)
+
+Its F register then takes the next value of the lowest source *j* in place
+of its own:
+
+| F_s(k+1) = r_s ? F_j(k+1) : (the update of release 1.1)
+
+The source is enabled in both sets, so it has no column reset, and its next
+F is its own step, sat24(F_j(k) - (G_j(k) <<< ki)) when ``ev_j`` is set and
+F_j(k) otherwise. While a column tracks, its F therefore equals the
+source's bit for bit in every cycle, at every weighting. After its last
+load each column steps with its own G_s. At the common-only weighting (wo =
+7) G_s is w(mean, wc) for every column, acquiring or locked, so both F stay
+equal for as long as both columns are enabled. This must be exact, because
+at that weighting nothing corrects a difference in F, and even a difference
+of one integral step turns the column's phase steadily away from the others
+until it loses lock, as ``acq-study-6`` shows for a rule one step off.
+
+The select and the data come from the one set. A pending write that
+disables the last locked column clears its ``pen_j`` at once, so the set
+empties and the acquiring column keeps its own F instead of loading 0.
+While the set is empty, F moves as in release 1.1, including the power-up
+mean over every enabled column. The set is also empty in a cycle in which
+S7 holds no valid symbol, and tracking resumes with the next one. A column
+whose locked symbols have reached S7 is never loaded, and theta is never
+loaded.
+
+The masks in S7 trail the slip corrector's lock register by a few cycles.
+They are used instead of the lock registers because those registers' paths
+to the detectors have almost no setup slack at SS, and a load that repeats
+every cycle is not hurt by the delay. The enable load keeps its source from
+the lock registers. No register, pipeline stage or top-level port is added,
+the carrier loop stays at 11 cycles and the throughput at 16 symbols per
+cycle.
 
 Carrier acquisition
 -------------------
@@ -404,7 +470,39 @@ symbol with ki = 3 the difference came to 1.16 to 1.37 degrees per frame in
 ``acq-study-2``, and such a column lost lock again in every run after
 reaching it. The power-up rule of the carrier mean does not help here,
 because the locked columns form the carrier mask. The own weight must
-therefore be on while columns are enabled at a large carrier offset.
+therefore be on while columns are enabled at a large carrier offset. Watched
+for 1,000 pilots in ``acq-study-5``, the same happened more slowly at 0
+degrees per symbol. There the source moves only with the laser walk before
+the first update, by up to 0.07 degrees per frame, and still 12 of 30
+columns enabled at the common-only weighting lost lock after 306 to 982
+pilots. In release 1.1 the own weight should therefore be on for every
+enable.
+
+Release 1.2 meets a wider bound. From any carrier phase, at the workload's
+noise and laser walk, every enabled subcarrier reaches sequence lock within
+24 pilots, at power-up within a carrier offset of 0.6 degrees per symbol
+either way (1.875 MHz at 1.125 GBd) at the reset carrier gains, and after
+an enable at any offset that the locked columns track, at every legal
+weighting. A column enabled at the common-only weighting then holds lock
+with its F equal to the source's bit for bit from its lock on. In
+``acq-study-5`` the worst case within these bounds was 21 pilots, at
+power-up at 0.6 degrees per symbol either way. Every enable locked within
+11 pilots, and the common-only enable at 3.6 degrees per symbol held lock
+for 1,000 pilots in all 30 runs with F equal to the source's from the cycle
+of its lock.
+
+At power-up tracking begins with the first lock, so the columns still
+acquiring then take that column's F and no longer stay short of the
+offset. The run at -0.8 degrees per symbol that failed in release 1.1
+locks, and every run locked and held up to 1.0 degrees per symbol. What
+remains is the time to the first lock, which grows steeply beyond 0.7
+degrees per symbol. At 1.1 some runs still had columns acquiring at the
+study's 100-pilot cap. The stated 0.6 degrees per symbol is 60% of the
+measured limit of 1.0. A write that
+disables the last locked column while another acquires leaves the
+acquiring column's F as it was, and a source that loses lock hands tracking
+to the next source or, with none left, to the power-up rule of the carrier
+mean. In the study both cases locked within 11 pilots.
 
 Cycle-slip corrector
 --------------------
