@@ -53,6 +53,8 @@ LOSS_PILOTS = (2, 5)
 BAD_PILOT = (16, 16)
 WRITE_SYMBOL = 20
 TRACE_PHASE = 45
+SPREAD_OFFSETS = (None, 0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 0.8)
+SPREAD_PHASES = [1.5 * k for k in range(8)]
 
 
 # faulty forms of the release 1.2 rule, to see the study's figures fail on them
@@ -182,6 +184,8 @@ def power_up(case):
     # the enabling pilot is in S0, the columns start with the next symbol
     for s in range(8):
         start = rng.uniform(0, 90) if case["independent"] else case["phase"] + rng.uniform(-SPREAD, SPREAD)
+        if case.get("spread"):
+            start += 90 * s / 8
         bench.place(s, start + 90 * rng.randrange(4), offset)
     while len(bench.lock_trace[0]) < CAP + HOLD:
         bench.frame()
@@ -1218,13 +1222,64 @@ def fault_study(arguments):
     return out
 
 
+def spread_study(arguments):
+    began = time.time()
+    releases = arguments.releases.split(",")
+    signed = [None] + [sign * offset for offset in SPREAD_OFFSETS if offset for sign in (1, -1)]
+
+    def runs_of(release, weighting, offset, kind):
+        if kind == "independent":
+            return [make_case("power_up", release, weighting, draw, offset, gain=RESET_GAIN, independent=True)
+                    for draw in range(RANDOM_DRAWS)]
+        return [make_case("power_up", release, weighting, phase, offset, gain=RESET_GAIN, draw=draw, spread=True)
+                for draw in TRACK_DRAWS for phase in SPREAD_PHASES]
+
+    kinds = ("independent", "spread")
+    cases = [case for release in releases for weighting in WEIGHTINGS for offset in signed for kind in kinds
+             for case in runs_of(release, weighting, offset, kind)]
+    with Pool(arguments.processes) as pool:
+        outcomes = pool.map(run_case, cases, chunksize=1)
+    found = {key(case): result for case, result in zip(cases, outcomes)}
+
+    out = []
+    emit = out.append
+    emit("Tables written by model/acquisition_study.py --study spread (releases %s, cap %d pilots)"
+         % (", ".join(releases), CAP))
+    emit(f"\nScenario (i), power-up with each column at its own phase, gains 0x{RESET_GAIN:02X}: independent, "
+         f"{RANDOM_DRAWS} draws of a uniform phase per column; spread, column s at the base phase plus 11.25 s "
+         f"degrees, base phases {SPREAD_PHASES[0]:g} to {SPREAD_PHASES[-1]:g} in draws "
+         f"{', '.join(map(str, TRACK_DRAWS))}. Worst pilots to lock, or the runs that failed\n")
+    header = [["offset"], [""], [""]]
+    for release in releases:
+        for weighting in WEIGHTINGS:
+            for kind in kinds:
+                header[0].append(release)
+                header[1].append(weighting)
+                header[2].append(kind)
+    rows = []
+    for offset in signed:
+        row = [offset_label(offset)]
+        for release in releases:
+            for weighting in WEIGHTINGS:
+                for kind in kinds:
+                    runs = [found[key(case)] for case in runs_of(release, weighting, offset, kind)]
+                    failed = sum(pilots(run) is None or run["lost"] for run in runs)
+                    worst = max((pilots(run) for run in runs if pilots(run) is not None), default="-")
+                    row.append(f"{failed} failed, {worst}" if failed else worst)
+        rows.append(row)
+    emit(table(header, rows))
+    emit("\n%d model runs, %.0f s with %d processes" % (len(cases), time.time() - began, arguments.processes))
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--study", choices=("acquisition", "tracking", "faults"), default="acquisition")
-    parser.add_argument("--releases", default="1.1,1.2", help="releases of the tracking study")
+    parser.add_argument("--study", choices=("acquisition", "tracking", "faults", "spread"), default="acquisition")
+    parser.add_argument("--releases", default="1.1,1.2", help="releases of the tracking and spread studies")
     parser.add_argument("--processes", type=int, default=4)
     arguments = parser.parse_args()
-    study = {"acquisition": acquisition_study, "tracking": tracking_study, "faults": fault_study}[arguments.study]
+    study = {"acquisition": acquisition_study, "tracking": tracking_study, "faults": fault_study,
+             "spread": spread_study}[arguments.study]
     print("\n".join(study(arguments)))
     return 0
 
