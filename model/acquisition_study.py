@@ -53,7 +53,7 @@ LOSS_PILOTS = (2, 5)
 BAD_PILOT = (16, 16)
 WRITE_SYMBOL = 20
 TRACE_PHASE = 45
-SPREAD_OFFSETS = (None, 0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 0.8)
+SPREAD_OFFSETS = (None, 0.2, 0.3, 0.4, 0.45, 0.5, 0.55, 0.6, 0.7, 0.8, 0.9, 1.0)
 SPREAD_PHASES = [1.5 * k for k in range(8)]
 
 
