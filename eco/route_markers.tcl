@@ -11,12 +11,11 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 966 "markers: [llength [$block getInsts]] cells, $fill of them fill"
 
-set markers [eco::markers Check $::env(CPR_MARKERS_OUT)/markers.rpt [eco::die_tiles 8 4]]
+set markers [eco::markers Check $::env(CPR_MARKERS_OUT)/markers.rpt [eco::die_tiles 4 2]]
 set stream [open $::env(CPR_MARKERS_OUT)/markers.tsv w]
 dict for {key sources} $markers {
   lassign $key rule layer x0 y0 x1 y1
-  puts $stream [format "%s\t%s\t%.3f %.3f %.3f %.3f\t%s" $rule $layer [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] \
-    [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [join $sources " "]]
+  puts $stream "$rule\t$layer\t$x0 $y0 $x1 $y1\t$sources"
 }
 close $stream
 utl::info FLW 968 "markers: [dict size $markers] markers"

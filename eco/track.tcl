@@ -25,10 +25,9 @@ set block [ord::get_db_block]
 
 proc eco::write_markers {markers file} {
   set stream [open $file w]
-  dict for {key nets} $markers {
+  dict for {key sources} $markers {
     lassign $key rule layer x0 y0 x1 y1
-    puts $stream [format "%s\t%s\t%.3f %.3f %.3f %.3f\t%s" $rule $layer [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] \
-      [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [join $nets " "]]
+    puts $stream "$rule\t$layer\t$x0 $y0 $x1 $y1\t$sources"
   }
   close $stream
 }
@@ -36,7 +35,7 @@ proc eco::write_markers {markers file} {
 # Router's reading of the start database, before any edit
 set baseline [dict create]
 if {$stop ne "place"} {
-  set tiles [eco::die_tiles 8 4]
+  set tiles [eco::die_tiles 4 2]
   set baseline [eco::markers Baseline $::env(REPORTS_DIR)/eco_baseline_drc.rpt $tiles]
   eco::write_markers $baseline $::env(RESULTS_DIR)/eco_baseline_markers.tsv
 }
@@ -158,10 +157,11 @@ for {set round 1} {1} {incr round} {
 
   # Route again every net that a new marker names, with its guides back
   set marked [dict create]
-  dict for {key nets} $new {
-    foreach name $nets {
-      if {[string match "inst:*" $name] || [string match "port:*" $name]} continue
-      set net [$block findNet $name]
+  dict for {key sources} $new {
+    foreach source [split $sources " "] {
+      if {![string match "net:*" $source]} continue
+      set net [$block findNet [string range $source 4 end]]
+      set name [string range $source 4 end]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set marked $name $net
       }

@@ -374,35 +374,28 @@ proc eco::by_distance {target height a b} {
   return [expr {$da < $db ? -1 : ($da > $db ? 1 : ($a < $b ? -1 : ($a > $b ? 1 : 0)))}]
 }
 
-# Markers of the router's checker, by rule, layer and box. The checker holds
-# its whole window in memory (27 GB for the whole die in one window), so it
-# runs tile by tile.
+# Markers of the router's checker, by rule, layer and box (microns), read
+# from its reports. The checker holds its whole window in memory (27 GB for
+# the whole die in one window), so it runs tile by tile.
 proc eco::markers {name report tiles} {
-  set block [ord::get_db_block]
   set start [clock seconds]
   set found [dict create]
   set index 0
   foreach tile $tiles {
     incr index
     drt::check_drc -output_file $report.$index -marker_name $name$index -box $tile
-    set category [$block findMarkerCategory $name$index]
-    if {$category eq "NULL"} continue
-    foreach marker [$category getAllMarkers] {
-      set box [$marker getBBox]
-      set layer [$marker getTechLayer]
-      set layer_name [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
-      set key [list [[$marker getCategory] getName] $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      set nets {}
-      foreach source [$marker getSources] {
-        if {[string match "*dbNet*" $source]} {
-          lappend nets [$source getName]
-        } elseif {[string match "*dbInst*" $source]} {
-          lappend nets "inst:[$source getName]"
-        } elseif {[string match "*dbBTerm*" $source]} {
-          lappend nets "port:[$source getName]"
-        }
-      }
-      dict set found $key $nets
+    set stream [open $report.$index]
+    set text [read $stream]
+    close $stream
+    set count [regexp -all -line {^violation type:} $text]
+    set parsed 0
+    foreach {- rule sources x0 y0 x1 y1 layer} [regexp -all -inline -line \
+        {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+      incr parsed
+      dict set found [list $rule $layer $x0 $y0 $x1 $y1] [string trim $sources]
+    }
+    if {$parsed != $count} {
+      utl::error FLW 962 "ECO check $name: $count violations in $report.$index, $parsed read"
     }
   }
   utl::info FLW 983 "ECO check $name: [dict size $found] markers in [llength $tiles] tiles, [expr {[clock seconds] - $start}] s"

@@ -3,8 +3,17 @@ include = "signoff/cpr.limits.toml"
 design = "design_track.json"
 patience = 4
 
+# Release 1.2 is a functional ECO on release 1.1's signed leakage database
+# (build/flow-acq), written to the variant eco of its own work folder; the
+# changed RTL is resynthesized there for the equivalence proof
 [vars]
 flow = "build/flow-track"
+start = "build/flow-acq/results/asap7/cpr/leakage/6_final.odb"
+
+[files]
+synth = "$flow/results/asap7/cpr/base/1_2_yosys.v"
+odb = "$flow/results/asap7/cpr/eco/6_final.odb"
+gds = "$flow/results/asap7/cpr/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -20,7 +29,7 @@ plusargs = ["+test=track/column_enable", "+test=track/phase_step", "+test=track/
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/func.sdc"]
+sdc = ["flow/constraints/func.sdc", "flow/constraints/track.sdc"]
 
 [[mode]]
 name = "shift"
@@ -83,3 +92,12 @@ reason = "configuration shadow and counter snapshot, held from the request until
 patch = "tests/faults/track_source_in_enable_load.patch"
 build = "make track-rtl"
 fails = "bench:run/test=workload"
+
+# Committed views equal the ones make track-views builds from the ECO database
+[[rebuilt]]
+committed = "views/track/*.lef"
+built = "build/views-track/*.lef"
+
+[[rebuilt]]
+committed = "views/track/*.lib"
+built = "build/views-track/*.lib"
