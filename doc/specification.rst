@@ -478,27 +478,27 @@ columns enabled at the common-only weighting lost lock after 306 to 982
 pilots. In release 1.1 the own weight should therefore be on for every
 enable.
 
-Release 1.2 meets a wider bound. From any carrier phase, at the workload's
-noise and laser walk, every enabled subcarrier reaches sequence lock within
-24 pilots, at power-up within a carrier offset of 0.6 degrees per symbol
-either way (1.875 MHz at 1.125 GBd) at the reset carrier gains, and after
-an enable at any offset that the locked columns track, at every legal
-weighting. A column enabled at the common-only weighting then holds lock
-with its F equal to the source's bit for bit from its lock on. In
-``acq-study-5`` the worst case within these bounds was 21 pilots, at
-power-up at 0.6 degrees per symbol either way. Every enable locked within
-11 pilots, and the common-only enable at 3.6 degrees per symbol held lock
-for 1,000 pilots in all 30 runs with F equal to the source's from the cycle
-of its lock.
+Release 1.2 meets a wider bound. From any carrier phase of each
+subcarrier, at the workload's noise and laser walk, every enabled
+subcarrier reaches sequence lock within 24 pilots, at power-up within a
+carrier offset of 0.5 degrees per symbol either way (1.5625 MHz at 1.125
+GBd) at the reset carrier gains, and after an enable at any offset that
+the locked columns track, at every legal weighting. A column enabled at the
+common-only weighting then holds lock with its F equal to the source's bit
+for bit from its lock on. In the study the worst case within these bounds
+was 20 pilots, at power-up at 0.5 degrees per symbol (``acq-study-5`` with
+a common phase, ``acq-study-8`` with the columns apart). Every enable
+locked within 11 pilots, and the common-only enable at 3.6 degrees per
+symbol held lock for 1,000 pilots in all 30 runs with F equal to the
+source's from the cycle of its lock (``acq-study-5``).
 
 At power-up tracking begins with the first lock, so the columns still
 acquiring then take that column's F and no longer stay short of the
 offset. The run at -0.8 degrees per symbol that failed in release 1.1
-locks, and every run locked and held up to 1.0 degrees per symbol. What
-remains is the time to the first lock, which grows steeply beyond 0.7
-degrees per symbol. At 1.1 some runs still had columns acquiring at the
-study's 100-pilot cap. The stated 0.6 degrees per symbol is 60% of the
-measured limit of 1.0. A write that
+locks. What remains is the time to the first lock, which is longest when
+the columns start at different phases and grows steeply beyond 0.55
+degrees per symbol. Every run locked and held up to 0.9 degrees per symbol,
+and the stated 0.5 is a little over half that limit. A write that
 disables the last locked column while another acquires leaves the
 acquiring column's F as it was, and a source that loses lock hands tracking
 to the next source or, with none left, to the power-up rule of the carrier
