@@ -1673,15 +1673,15 @@ LOCK_PILOTS = {
     "1.1": {"sweep": ((11, 13, 12, 13, 8, 8, 8, 8), (12, 13, 13, 9, 8, 8, 8, 11)),
             "radius_edges": (30, 30, 30, 30, 30, 30, 30, 30),
             "drift": 10, "drift_offset": 9, "lower_sources": (10, 8, 8)},
-    "1.2": {"sweep": ((21, 27, 25, 25, 26, 26, 27, 28), (23, 24, 25, 23, 25, 24, 18, 22)),
-            "radius_edges": (33, 34, 34, 33, 33, 33, 33, 33),
+    "1.2": {"sweep": ((16, 11, 13, 14, 18, 15, 17, 17), (18, 10, 15, 14, 15, 18, 17, 16)),
+            "radius_edges": (32, 32, 32, 32, 32, 32, 33, 34),
             "drift": 10, "drift_offset": 9, "lower_sources": (9, 8, 8),
             "common_only": (8, 8, 10, 9, 9, 8, 8), "pending_disable": 9, "beside": (9, 8, 9, 8, 10, 9), "source_loss": (9, 49)},
 }
 
 # common carrier offsets of the two timed acquisitions of acquisition_sweep,
 # degrees per symbol, at both ends of each release's power-up bound
-SWEEP_OFFSETS = {"1.1": (0.3, -0.3), "1.2": (0.6, -0.6)}
+SWEEP_OFFSETS = {"1.1": (0.3, -0.3), "1.2": (0.5, -0.5)}
 
 # own offset of subcarrier 2 in column_drift_offset, degrees per symbol
 DRIFT_OFFSET_STEP = 0.027
