@@ -4,9 +4,13 @@
 # also carries the column's enable load and the core reset. Neither can pass
 # the mux: a column's first-source select needs it enabled in the active
 # configuration, while its enable load (column_reset) needs it disabled
-# there, and every tracking select is gated by ~core_reset. Both exclusions
-# are combinational (tests/formal/track_exclusion.ys proves them on the
-# release 1.2 RTL). The source's own F recurrence through the mux stays timed.
+# there, and every tracking select is gated by ~core_reset. The release 1.2
+# loop engine asserts in every bench run that no tracking source is enabled
+# in an enable load's cycle or the cycle after (enable_load_not_source,
+# enable_load_then_not_source), and that no column tracks in the first cycle
+# after the core reset (no_track_after_reset); the fault
+# tests/faults/track_source_in_enable_load.patch makes the first one fire.
+# The source's own F recurrence through the mux stays timed.
 set track_data [get_pins {eco_track_low_*/A1 eco_track_low_*/B1 eco_track_low_*/C1
                           eco_track_mid_*/A1 eco_track_mid_*/B1 eco_track_mid_*/C1
                           eco_track_high_*/A1 eco_track_high_*/B1}]
