@@ -132,7 +132,8 @@ signoff-checks:
 record:
 	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) --record
 
-ci: pilot-map vt-mix-test macro-row-test check-floorplan-test fourstate-test function fourstate ci-place vt-mix early scan-shift scan-shift-test
+ci: pilot-map vt-mix-test macro-row-test check-floorplan-test fourstate-test fourstate acq-fourstate track-fourstate \
+	bench acq-bench track-function ci-global-place ci-place vt-mix early scan-shift scan-shift-test
 
 clean:
 	rm -rf build/flow build/signoff build/fourstate build/fourstate-fault build/scan-shift

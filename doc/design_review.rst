@@ -227,3 +227,78 @@ bench runs on release 1.1's cases in ``tests/cases/acq``.
        repaired in the flow.
      - sign-off hold of ``cpr_acq`` at SS, TT and FF in both modes, clock
        slew and port skew; scan shift on its database (``runs/acq.rst``)
+
+
+Release 1.2
+-----------
+
+Rows R18 to R22 belong to release 1.2, in which an acquiring column takes
+the next F of the first locked column every cycle. The model runs are in
+``runs/acquisition.rst`` (``acq-study-3`` to ``acq-study-8``), the layout
+runs in ``runs/track.rst``. Test names with ``track/`` are bench runs on
+release 1.2's cases in ``tests/cases/track``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R18
+     - A column that locks while it follows the source keeps F one
+       integral step off the source's, and at the common-only weighting
+       nothing closes the gap, so it drifts toward a slip after some 130
+       pilots.
+     - high
+     - The tracked column takes the source's next F at its own register
+       input, so its F equals the source's in every cycle while it tracks,
+       and both step by their own terms afterwards.
+     - ``track/column_drift_offset`` (the common-only enable at 3.6
+       degrees per symbol, F equal to the source's in the model every cycle
+       for 1,000 pilots); ``acq-study-5``, 30 of 30 runs held with F equal;
+       ``acq-study-6`` catches a rule one step off in 22 of 30 runs
+   * - R19
+     - A select built from the slip correctors' lock registers loads the
+       nets of the two path groups with 2 ps of setup slack.
+     - high
+     - Tracking takes its own source set from the loop engine's S7 masks
+       and the enables in force and pending; the enable load keeps its
+       lock-based source untouched. Every net that gains a pin is routed
+       again and timed on extracted wires.
+     - ``track-place-1`` to ``track-place-4`` and the ECO stage's timing in
+       ``runs/track.rst``; the changed-logic groups of ``eco/report.tcl``
+       in ``runs/eco.rst``
+   * - R20
+     - The hold ECO's stage repairs hold over the whole die and moves start
+       cells, against ``[frozen]`` placement.
+     - high
+     - A stage of its own (``make track-eco``, ``eco/track.tcl``): start
+       cells stay, the patch's cells go on free sites beside their loads,
+       only the fill under them is taken out and named in the exception,
+       hold is only checked, and setup is mended by threshold swaps on the
+       failing changed paths.
+     - the stage's record in ``runs/track.rst``; ``[frozen]`` of
+       ``cpr_track``
+   * - R21
+     - Nets rerouted by the ECO route are not timed after it, and a round
+       takes hours.
+     - medium
+     - The stage routes the changed nets only, judges its markers against
+       the router's checker on the start database, extracts after the
+       route and times every path, with 15 threads under the memory lock.
+     - the stage's record with its time and rerouted nets
+       (``runs/track.rst``)
+   * - R22
+     - A pending disable of the last locked column empties the source set
+       while a select built from other signals still holds, so an acquiring
+       column is loaded with F = 0.
+     - medium
+     - Select and data of the tracking load come from the one source set,
+       which follows the pending enables.
+     - ``track/column_drift_offset`` (ENABLE written 0x02 while column 1
+       acquires, F kept); ``acq-study-5`` (worst 11 pilots); ``acq-study-6``
+       (a select from the enables in force alone loads F = 0 and 0 of 60
+       runs lock)

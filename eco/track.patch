@@ -88,11 +88,11 @@
 +    enable_load_not_source: assert property (@(posedge clk) !(column_reset[s] && track_source[s]))
 +      else $error("subcarrier %0d is a tracking source in its enable load", s);
 +
-+    enable_load_then_not_source: assert property (@(posedge clk) column_reset[s] |=> !track_source[s])
++    enable_load_then_not_source: assert property (@(posedge clk) !($past(column_reset[s]) && track_source[s]))
 +      else $error("subcarrier %0d is a tracking source in the cycle after its enable load", s);
 +  end
 +
-+  no_track_after_reset: assert property (@(posedge clk) core_reset |=> core_reset || track == '0)
++  no_track_after_reset: assert property (@(posedge clk) !($past(core_reset) && !core_reset && track != '0))
 +    else $error("a subcarrier tracks in the first cycle after the core reset");
 +
    // S10 and S11: carrier loops

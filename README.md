@@ -81,6 +81,46 @@ and register-file row as release 1.0, with new placement, tree and wires.
 
 ![release 1.1 routed layout](runs/layout_acq.png)
 
+## Release 1.2: acquiring columns track the locked frequency
+
+Release 1.1 copies a locked column's F into an enabled column only once, at
+the enable, and an acquiring column's own error never enters its F. Two
+limits follow from that (`acq-study-3`): at the common-only weighting
+(`WEIGHT` = 0x0070) a column enabled beside locked ones at 3.6 degrees per
+symbol locks within 8 to 11 pilots and loses lock at pilot 32 to 35, in
+every run; and at power-up beyond 0.4 degrees per symbol the columns still
+acquiring after the first lock can stay short in frequency and never lock
+(-0.8 degrees per symbol, phase 27). Release 1.2 keeps the enable load as it
+was and adds tracking: while a column is enabled and acquiring, and some
+column stays enabled with a locked symbol in S7, the acquiring column's F
+register takes the next F of the lowest such column every cycle. Select and
+data come from that one source set, which follows the pending enables, so
+a pending disable of the last locked column stops the load instead of
+loading 0. No register, stage or port is added, the carrier loop stays at
+11 cycles and the throughput at 16 symbols per cycle
+(`doc/specification.rst`, Frequency tracking).
+
+The specification's bound for release 1.2, from `acq-study-5` and
+`acq-study-8` (`runs/acquisition.rst`): every enabled subcarrier reaches
+sequence lock within 24 pilots from any carrier phase, at power-up within a
+carrier offset of 0.5 degrees per symbol either way, and after an enable at
+any offset that the locked columns track, at every legal weighting (runs
+at 0x0010 and 0x0070; the other weightings rest on the rule). The
+common-only enable at 3.6 degrees per symbol now holds lock for 1,000
+pilots in 30 of 30 runs, with F equal to the source's bit for bit (release
+1.1: 0 of 30). The bench shows it with `track/acquisition_sweep` (power-up
+at +0.5 and -0.5 degrees per symbol, the columns 11.25 degrees apart,
+FIGURE `acquisition_pilots` 18 against 24) and `track/column_drift_offset`
+(the common-only enable held for 1,000 pilots, the pending disable, and a
+source that loses lock while another column tracks it).
+
+The change is made as a functional ECO on release 1.1's signed leakage
+database as `make` rebuilds it: `eco/track.patch` is the RTL change,
+applied by `make track-rtl` to a copy of release 1.1's units
+(`design_track.json`), and `eco/track_patch.tcl` writes the same logic into
+the layout's netlist gate by gate. `make track-eco` runs the stage
+(`eco/track.tcl`, `runs/track.rst`).
+
 ## Targets and results
 
 Measured figures name the run that made them; runs are described in
@@ -181,14 +221,24 @@ runs of `cpr` 24 min and of `cpr_eco` 28 min. From the stage times of
 `signoff-3` and release 1.1's flow, the two chains of `make signoff` should
 take about four hours; that figure is an estimate, not a measurement.
 
-The test command is `bash .ci/run`. It runs three groups side by side, the
-function checks of release 1.0, those of release 1.1 and the flow through
-global placement with its checks, each group's steps in order, and closes
-with a count of passed and failed steps. A run on a clean clone of
-75b67e6 took 22 min 14 s (`ci-3`) with two groups. With the third group, a
-clean clone of 132861a passed the function checks of both releases (7 and
-2 steps) beside the release 1.1 route; its flow group was stopped to give
-the route the machine, so CI's time with three groups was not measured.
+The test command is `bash .ci/run`. It runs two groups side by side and
+closes with a count of passed and failed steps, each step with its time.
+The function group runs at a lower priority and in turn: the benches and
+four-state runs of releases 1.0 (`make bench`), 1.1 (`make acq-bench`) and
+1.2, and release 1.2's coverage and mutants (`make track-function`), with
+the checks' own tests. The flow group builds release 1.0 through global
+placement at 4 threads (`make ci-global-place`), then runs the checks on
+that database side by side (`ci-place`'s own, `vt-mix`, `early` and both
+scan shifts). Coverage and mutants of releases 1.0 and 1.1 left CI: they
+run in `make signoff`, whose sign-off runs of `cpr` and `cpr_acq` hold
+them. With three groups CI took 2,212 s and 2,240 s at the last two
+landings. The two-group form passed on a clean clone of 6517367 in 1,215 s
+with the machine loaded by a detailed route (`ci-5`, 15 steps), and took
+1,214 s on a clean clone of 77b0600 with release 1.2's steps (`ci-6`, 16
+passed, `track-fourstate` failed: Icarus could not read the bench
+assertions' `|=>`, now written with `$past`). The flow group sets the time:
+alone, release 1.0's synthesis takes about 300 s on one thread and global
+placement about 350 s.
 
 ## Tools
 
