@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/cpr.toml
 
-.PHONY: signoff-release-1.0 all vectors pilot-map lint bench function scan-shift scan-shift-test fourstate fourstate-test vt-mix vt-mix-test vt-mix-stages macro-row macro-row-test early ci signoff signoff-checks record clean
+.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 all vectors pilot-map lint bench function scan-shift scan-shift-test fourstate fourstate-test vt-mix vt-mix-test vt-mix-stages macro-row macro-row-test early ci signoff signoff-checks record clean
 
 all: bench
 
@@ -99,6 +99,8 @@ early:
 # and release 1.1 through its whole flow, leakage ECO, views and sign-off.
 # Detailed routes and sign-off runs take up to 26 GB each, so they hold
 # MEMORY_LOCK and run one at a time. The target fails if any step fails.
+# Each release also has a target of its own; release 1.2's is not part of
+# this target until its ECO stage ends clean.
 SIGNOFF_ARGS ?=
 signoff:
 	mkdir -p build
@@ -109,6 +111,10 @@ signoff:
 	wait $$second || { status=1; echo "signoff: release 1.1 failed, see build/signoff-cpr_acq.log"; }; \
 	grep -h "^SIGNOFF" build/signoff-cpr.log build/signoff-cpr_eco.log build/signoff-cpr_acq.log; \
 	exit $$status
+
+signoff-release-1.1: acq-signoff
+
+signoff-release-1.2: track-signoff
 
 signoff-release-1.0: final
 	status=0; \

@@ -558,13 +558,168 @@ every flop counted as its scan twin, macros aside, unless marked.
      -
      -
 
+   * - ``acq-study-3``
+     - 9e39a16 (model)
+     - release 1.1's limits watched for 1,000 pilots: the common-only enable at 3.6 deg/symbol locks and loses lock in 30 of 30 runs; power-up fails at -0.8 deg/symbol, phase 27
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - ``acq-study-5``
+     - 6517367, model b1d7d26
+     - release 1.2 beside 1.1, 7,920 model runs: the common-only enable held for 1,000 pilots in 30 of 30 runs with F equal to the source's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - ``acq-study-6``
+     - 38105d4
+     - two faulty forms of the release 1.2 rule, each caught by the study's figures
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - ``acq-study-8``
+     - 2204ab7, model b1d7d26
+     - power-up with the columns at their own phases: worst 20 pilots at 0.5 deg/symbol, 29 at 0.6; bound N = 24 at 0.5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - ``ci-5``
+     - 6517367
+     - ``.ci/run`` on a clean clone, two groups, beside a detailed route: 15 steps passed, 1,215 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - ``ci-6``
+     - 77b0600
+     - ``.ci/run`` on a clean clone with release 1.2's steps: 16 passed, ``track-fourstate`` failed (Icarus and ``|=>``), 1,214 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - ``route-acq-4``
+     - rtl/acq
+     - release 1.1 rebuilt from an empty build folder (``make acq-final``, 6 threads): 2 h 29 min, detailed route 5,209 s, 0 violations
+     - 94,016
+     - +9.18 (flow)
+     - 0
+     - +1.81 (flow)
+     - 
+     - 0
+     - 
+
+   * - ``leakage-acq-3``
+     - rtl/acq
+     - its leakage ECO (30 min): 30,725 swaps, one driver to LVT, as ``leakage-acq-2``
+     - 94,016
+     - +2.00 (ECO session)
+     - 0
+     - +1.81 (ECO session)
+     - 
+     - 
+     - 
+
+   * - ``route-markers-acq-1``
+     - rtl/acq
+     - the router's checker on ``route-acq-4``'s filled database, no edit: 926 markers in 32 tiles (12.7 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 926 (checker)
+     - 
+
+   * - ``track-place-1``
+     - eco/track_patch.tcl, first form
+     - release 1.2 patch placed on ``route-acq-4``'s ``3_place``, mux ahead of the subtractor: select 690 ps, subtractor 480 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - ``track-place-2``
+     - second form
+     - next F at the register, enable load from the masks, ``3_place``, ideal clocks
+     - 
+     - -490.22
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - ``track-place-3``
+     - second form
+     - with the false paths and stronger drivers, on ``4_cts``
+     - 
+     - -111.70
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - ``track-place-4``
+     - final form
+     - enable load as in release 1.1, tracking sources of their own, on ``4_cts`` and on the filled database (446 fill cells taken out), RVT
+     - 347 added
+     - -73.00
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - ``track-eco-1``
+     - final form
+     - ``make track-eco`` on ``leakage-acq-3``: baseline 927, first round 2,643, 687, 565, 453 router violations (1,598 s), then stopped by a script error in the marker check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Records: ``synth.rst`` (size, the subcarrier count, merged registers),
 ``place.rst`` (floorplan, placement and slack), ``cts.rst`` (a first clock
 tree, global route and detailed route), ``signoff.rst`` (the whole sign-off
 runs, the review runs and the Vt mix of each database) and ``eco.rst`` (the
 hold ECO trials, the cause of their router failure, and the leakage
-recovery), ``acquisition.rst`` (release 1.1's model study) and ``acq.rst``
-(release 1.1 through the flow). From ``signoff-1`` on, WNS, TNS and hold are sign-off's own,
+recovery), ``acquisition.rst`` (the model studies of releases 1.1 and 1.2), ``acq.rst``
+(release 1.1 through the flow) and ``track.rst`` (release 1.2's functional
+ECO). From ``signoff-1`` on, WNS, TNS and hold are sign-off's own,
 worst over the corners, with parasitics extracted from the routed layout.
 ``runs/layout.png`` is ``route-2`` after fill, ``runs/layout_acq.png`` is
 ``route-acq-3`` after fill.

@@ -12,8 +12,79 @@ Rebuild of release 1.1
 ----------------------
 
 The session's build folder started empty, so release 1.1 was rebuilt from
-the tree first (``make acq-final acq-leakage``, 6 threads), alone on the
-machine apart from the bench and CI runs beside it.
+the tree first (``make acq-final acq-leakage``, 6 threads), with bench, study
+and CI runs beside it. ``route-acq-4`` took 2 h 29 min from synthesis to the
+filled database, its detailed route 1 h 27 min (5,209 s), and ended at 0
+violations as ``route-acq-3`` did. ``leakage-acq-3`` took 30 min and made
+the same 30,725 swaps, with the same driver moved to LVT, setup +2.00 ps,
+hold +1.81 ps and 82.0% of standard-cell leakage saved:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 25613.     (first pass)
+   [INFO DRT-0199]   Number of violations = 2959.
+   [INFO DRT-0199]   Number of violations = 1720.
+   [INFO DRT-0199]   Number of violations = 0.         (last pass)
+   [INFO FLW-0955] leakage: 30725 cells swapped, setup 2.00 ps, hold 1.81 ps, leakage 83719.6 of 464827.9 (82.0% saved)
+
+After placement (``make place-report`` on ``route-acq-4``'s placement, which
+is release 1.1's) the column regions hold 55.1% to 58.4% of their free
+area, and the west strip 50.4%, against the specification's 65%.
+
+The router's reading of the start
+--------------------------------
+
+The ECO stage must neither clear nor hide violations that it did not make,
+so it first runs the router's own checker over the unedited database
+(``drt::check_drc``, tile by tile: one window over the whole die held 27 GB
+and was killed). On ``route-acq-4``'s filled database the checker reads 926
+markers (``make route-markers``, ``route-markers-acq-1``), where the router
+had ended at 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - M1
+     - M2
+     - M3
+     - M4
+   * - end-of-line keep-out (LEF58)
+     -
+     - 429
+     - 172
+     - 16
+   * - metal spacing
+     - 5
+     - 109
+     - 38
+     -
+   * - corner spacing
+     -
+     - 41
+     - 28
+     - 7
+   * - end-of-line spacing (LEF58)
+     -
+     - 33
+     - 19
+     - 6
+   * - minimum width
+     -
+     - 1
+     - 22
+     -
+
+All of them are on signal nets of the standard-cell area (1,023 net
+sources, no cell, port or supply), and 413 have a box of zero area. The
+router's own passes and the kit's deck, which passed on the windows that
+sign-off draws, do not count them. We did not run the deck over the whole
+die, so whether any of them is real is not settled; the stage keeps them as
+the baseline and counts only markers outside it. The leakage database reads
+927 in the stage's four by two tiles (one more, on a tile border).
+``eco-6`` read 25 violations on release 1.0's signed database in the
+router's first pass; that database was not rebuilt here, so its markers
+were not examined again.
 
 Form of the patch
 -----------------
