@@ -9,7 +9,7 @@ set fill 0
 foreach inst [$block getInsts] {
   if {[eco::is_fill [$inst getMaster]]} { incr fill }
 }
-utl::info FLW 966 "markers: [llength [$block getInsts]] cells, $fill of them fill"
+utl::info FLW 1066 "markers: [llength [$block getInsts]] cells, $fill of them fill"
 
 set markers [eco::markers Check $::env(CPR_MARKERS_OUT)/markers.rpt [eco::die_tiles 4 2]]
 set stream [open $::env(CPR_MARKERS_OUT)/markers.tsv w]
@@ -18,4 +18,4 @@ dict for {key sources} $markers {
   puts $stream "$rule\t$layer\t$x0 $y0 $x1 $y1\t$sources"
 }
 close $stream
-utl::info FLW 968 "markers: [dict size $markers] markers"
+utl::info FLW 1068 "markers: [dict size $markers] markers"

@@ -54,7 +54,7 @@ if {$stop ne "place"} {
 }
 
 source $::env(CPR_ECO_DIR)/track_patch.tcl
-utl::info FLW 984 "ECO patch: [llength $eco::added] cells added, [dict size $eco::changed] nets changed"
+utl::info FLW 1084 "ECO patch: [llength $eco::added] cells added, [dict size $eco::changed] nets changed"
 
 set placed [eco::place_new {eco_frequency_* eco_track_frequency_* eco_track_low_* eco_track_mid_* eco_track_high_* \
   eco_track_n_* eco_track_[0-9] eco_track_select_* eco_mask7_* eco_locked_mask7_* eco_core_reset_n \
@@ -72,7 +72,7 @@ foreach item $eco::removed_fill {
   puts $stream [format "%s\t%s\t%.3f\t%.3f" $name $master [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 close $stream
-utl::info FLW 985 "ECO place: [llength $placed] cells placed, [llength $eco::removed_fill] fill cells taken out"
+utl::info FLW 1085 "ECO place: [llength $placed] cells placed, [llength $eco::removed_fill] fill cells taken out"
 check_placement -verbose
 
 # No start cell moved or changed
@@ -82,11 +82,11 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name]} continue
   if {[lindex [dict get $before $name] 0] ne [$inst getLocation]} {
     incr moved
-    utl::warn FLW 986 "ECO place: $name moved"
+    utl::warn FLW 1086 "ECO place: $name moved"
   }
 }
 if {$moved > 0} {
-  utl::error FLW 987 "ECO place: $moved start cells moved"
+  utl::error FLW 1087 "ECO place: $moved start cells moved"
 }
 global_connect
 
@@ -134,7 +134,8 @@ for {set round 1} {1} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 \
     -droute_end_iter $::env(CPR_ECO_ROUTE_ITERATIONS)
-  utl::info FLW 988 "ECO route round $round: [expr {[clock seconds] - $start}] s"
+  utl::info FLW 1088 "ECO route round $round: [expr {[clock seconds] - $start}] s"
+  write_db $::env(RESULTS_DIR)/eco_route_$round.odb
 
   # Markers that the start database did not have
   set after [eco::markers Round$round $::env(REPORTS_DIR)/eco_check_$round.rpt \
@@ -149,10 +150,10 @@ for {set round 1} {1} {incr round} {
     }
   }
   eco::write_markers $new $::env(RESULTS_DIR)/eco_new_markers_$round.tsv
-  utl::info FLW 989 "ECO route round $round: [dict size $new] new markers, $kept of [dict size $baseline] baseline markers as before"
+  utl::info FLW 1089 "ECO route round $round: [dict size $new] new markers, $kept of [dict size $baseline] baseline markers as before"
   if {[dict size $new] == 0} break
   if {$round == $rounds} {
-    utl::error FLW 990 "ECO route: [dict size $new] new markers left after $round rounds"
+    utl::error FLW 1090 "ECO route: [dict size $new] new markers left after $round rounds"
   }
 
   # Route again every net that a new marker names, with its guides back
@@ -186,7 +187,7 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
-  utl::info FLW 991 "ECO route round $round: [dict size $marked] nets to route again, $restored guides restored"
+  utl::info FLW 1091 "ECO route round $round: [dict size $marked] nets to route again, $restored guides restored"
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
@@ -201,7 +202,7 @@ foreach name [lsort [dict keys $eco::changed]] {
   puts $stream $name
 }
 close $stream
-utl::info FLW 992 "ECO: [dict size $eco::changed] nets changed or rerouted"
+utl::info FLW 1092 "ECO: [dict size $eco::changed] nets changed or rerouted"
 
 # Timing of the changed paths on extracted wires, and threshold-voltage
 # swaps (one flavour faster at a time) on the cells of each failing path
@@ -212,61 +213,18 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_after.spef
 }
 
-proc eco::faster {master} {
-  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
-    return ${base}_ASAP7_75t_L
-  }
-  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base] && ![regexp {^(BUF|INV)} $base]} {
-    return ${base}_ASAP7_75t_SL
-  }
-  return ""
-}
-
-set swaps {}
-for {set pass 1} {$pass <= 20} {incr pass} {
-  set failing [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
-  utl::info FLW 993 "ECO timing pass $pass: [llength $failing] failing setup endpoints, worst [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
-  if {[llength $failing] == 0} break
-  set cells [dict create]
-  foreach path_end $failing {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} continue
-      set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [eco::is_sequential $inst]} continue
-      dict set cells [$inst getName] $inst
-    }
-  }
-  set count 0
-  dict for {name inst} $cells {
-    set from [[$inst getMaster] getName]
-    set to [eco::faster $from]
-    if {$to eq ""} continue
-    set on_clock 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set on_clock 1 }
-    }
-    if {$on_clock} continue
-    $inst swapMaster [[ord::get_db] findMaster $to]
-    lappend swaps [list $name $from $to]
-    incr count
-  }
-  if {$count == 0} {
-    utl::warn FLW 994 "ECO timing: no cell left to swap on the failing paths"
-    break
-  }
-}
+set swaps [eco::repair_setup 20]
 set stream [open $::env(RESULTS_DIR)/eco_swaps.tsv w]
 foreach item $swaps {
   puts $stream [join $item "\t"]
 }
 close $stream
-utl::info FLW 995 "ECO timing: [llength $swaps] swaps to a faster flavour"
+utl::info FLW 1095 "ECO timing: [llength $swaps] swaps to a faster flavour"
 set setup_misses [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
 if {[llength $setup_misses] > 0} {
   report_checks -path_delay max -fields {slew cap} -digits 2
   write_db $::env(RESULTS_DIR)/eco_unclosed.odb
-  utl::error FLW 963 "ECO timing: [llength $setup_misses] setup misses left after the swaps (eco_unclosed.odb)"
+  utl::error FLW 1063 "ECO timing: [llength $setup_misses] setup misses left after the swaps (eco_unclosed.odb)"
 }
 
 # Hold: the patch only lengthens paths, so nothing is repaired here; a miss
@@ -277,7 +235,7 @@ if {[llength $hold_misses] > 0} {
     puts [format "cpr eco: hold miss %.2f ps at %s" [get_property $path_end slack] \
       [get_full_name [get_property $path_end endpoint]]]
   }
-  utl::error FLW 964 "ECO timing: [llength $hold_misses] hold misses after the route"
+  utl::error FLW 1064 "ECO timing: [llength $hold_misses] hold misses after the route"
 }
 
 puts "cpr eco: after"
@@ -296,7 +254,7 @@ dict for {key nets} $final {
   if {![dict exists $baseline $key]} { incr new }
 }
 if {$new > 0} {
-  utl::error FLW 996 "ECO: $new new markers after fill and swaps"
+  utl::error FLW 1096 "ECO: $new new markers after fill and swaps"
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -12,7 +12,7 @@ proc eco::block {} { return [ord::get_db_block] }
 proc eco::inst {name} {
   set inst [[eco::block] findInst $name]
   if {$inst eq "NULL"} {
-    utl::error FLW 970 "ECO patch: no instance $name"
+    utl::error FLW 1070 "ECO patch: no instance $name"
   }
   return $inst
 }
@@ -20,7 +20,7 @@ proc eco::inst {name} {
 proc eco::net {name} {
   set net [[eco::block] findNet $name]
   if {$net eq "NULL"} {
-    utl::error FLW 971 "ECO patch: no net $name"
+    utl::error FLW 1071 "ECO patch: no net $name"
   }
   return $net
 }
@@ -32,7 +32,7 @@ proc eco::note {net} {
 
 proc eco::new_net {name} {
   if {[[eco::block] findNet $name] ne "NULL"} {
-    utl::error FLW 972 "ECO patch: net $name exists already"
+    utl::error FLW 1072 "ECO patch: net $name exists already"
   }
   set net [odb::dbNet_create [eco::block] $name]
   eco::note $net
@@ -43,13 +43,13 @@ proc eco::add_cell {name master_name connections} {
   variable added
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
-    utl::error FLW 973 "ECO patch: no master $master_name"
+    utl::error FLW 1073 "ECO patch: no master $master_name"
   }
   set inst [odb::dbInst_create [eco::block] $master $name]
   foreach {pin net} $connections {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
-      utl::error FLW 974 "ECO patch: $master_name has no pin $pin"
+      utl::error FLW 1074 "ECO patch: $master_name has no pin $pin"
     }
     $iterm connect $net
     eco::note $net
@@ -104,7 +104,7 @@ proc eco::driver {net} {
       return $iterm
     }
   }
-  utl::error FLW 975 "ECO patch: net [$net getName] has no driver"
+  utl::error FLW 1075 "ECO patch: net [$net getName] has no driver"
 }
 
 # The register and polarity behind a net, through buffers and inverters: 0
@@ -147,7 +147,7 @@ proc eco::input_from {gate flop polarity} {
       return $iterm
     }
   }
-  utl::error FLW 976 "ECO patch: no input of [$gate getName] carries [$flop getName] at polarity $polarity"
+  utl::error FLW 1076 "ECO patch: no input of [$gate getName] carries [$flop getName] at polarity $polarity"
 }
 
 # Nets of a register's output tree through buffers and inverters, with their
@@ -160,7 +160,7 @@ proc eco::output_tree {flop} {
     }
   }
   if {$qn eq "NULL"} {
-    utl::error FLW 977 "ECO patch: [$flop getName] has no QN net"
+    utl::error FLW 1077 "ECO patch: [$flop getName] has no QN net"
   }
   set nets [list [list $qn 1]]
   set leaves {}
@@ -293,7 +293,7 @@ proc eco::place_new {order halo max_fanout} {
         if {$count > 0} break
       }
       if {$count == 0} {
-        utl::error FLW 979 "ECO place: [$inst getName] has no placed neighbour"
+        utl::error FLW 1079 "ECO place: [$inst getName] has no placed neighbour"
       }
       set tx [expr {$sx / $count}]
       set ty [expr {$sy / $count}]
@@ -335,7 +335,7 @@ proc eco::place_new {order halo max_fanout} {
         }
       }
       if {$best eq ""} {
-        utl::error FLW 980 "ECO place: no free site for [$inst getName]"
+        utl::error FLW 1080 "ECO place: no free site for [$inst getName]"
       }
       lassign $best x y orient
       $inst setOrient $orient
@@ -362,7 +362,7 @@ proc eco::place_new {order halo max_fanout} {
   }
   foreach inst $added {
     if {![$inst isPlaced]} {
-      utl::error FLW 981 "ECO place: [$inst getName] matched no placement pattern"
+      utl::error FLW 1081 "ECO place: [$inst getName] matched no placement pattern"
     }
   }
   return $placed
@@ -395,14 +395,14 @@ proc eco::markers {name report tiles} {
       dict set found [list $rule $layer $x0 $y0 $x1 $y1] [string trim $sources]
     }
     if {$parsed != $count} {
-      utl::error FLW 962 "ECO check $name: $count violations in $report.$index, $parsed read"
+      utl::error FLW 1062 "ECO check $name: $count violations in $report.$index, $parsed read"
     }
   }
-  utl::info FLW 983 "ECO check $name: [dict size $found] markers in [llength $tiles] tiles, [expr {[clock seconds] - $start}] s"
+  utl::info FLW 1083 "ECO check $name: [dict size $found] markers in [llength $tiles] tiles, [expr {[clock seconds] - $start}] s"
   return $found
 }
 
-# Tiles of the die, and the tiles that a set of nets' pins and wires touch
+# Tiles of the die, and the tiles that a set of nets' pins and guides touch
 proc eco::die_tiles {columns rows} {
   set die [[ord::get_db_block] getDieArea]
   set width [expr {([$die xMax] - [$die xMin]) / $columns}]
@@ -424,10 +424,8 @@ proc eco::touched_tiles {tiles nets margin} {
     foreach iterm [$net getITerms] {
       lappend boxes [[$iterm getInst] getBBox]
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set rect [$wire getBBox]
-      if {$rect ne "NULL"} { lappend boxes $rect }
+    foreach guide [$net getGuides] {
+      lappend boxes [$guide getBox]
     }
   }
   set touched {}
@@ -442,4 +440,54 @@ proc eco::touched_tiles {tiles nets margin} {
     }
   }
   return $touched
+}
+
+# Threshold swaps, one flavour faster at a time, on the cells of every
+# failing setup path, until none fails or no cell is left to swap
+proc eco::faster {master} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base] && ![regexp {^(BUF|INV)} $base]} {
+    return ${base}_ASAP7_75t_SL
+  }
+  return ""
+}
+
+proc eco::repair_setup {passes} {
+  set swaps {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set failing [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    utl::info FLW 1093 "ECO timing pass $pass: [llength $failing] failing setup endpoints, worst [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+    if {[llength $failing] == 0} break
+    set cells [dict create]
+    foreach path_end $failing {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst eq "NULL" || [eco::is_sequential $inst]} continue
+        dict set cells [$inst getName] $inst
+      }
+    }
+    set count 0
+    dict for {name inst} $cells {
+      set from [[$inst getMaster] getName]
+      set to [eco::faster $from]
+      if {$to eq ""} continue
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set on_clock 1 }
+      }
+      if {$on_clock} continue
+      $inst swapMaster [[ord::get_db] findMaster $to]
+      lappend swaps [list $name $from $to]
+      incr count
+    }
+    if {$count == 0} {
+      utl::warn FLW 1094 "ECO timing: no cell left to swap on the failing paths"
+      break
+    }
+  }
+  return $swaps
 }

@@ -24,7 +24,7 @@ for {set s 0} {$s < 8} {incr s} {
   set mask_flop [eco::inst "u_loop_engine/locked_mask7\\\[$s\\\]\$_SDFF_PP0_"]
   set gate [[eco::driver $source_net] getInst]
   if {![string match AND3x* [[$gate getMaster] getName]]} {
-    utl::error FLW 999 "ECO patch: frequency_source\\\[$s\\\] is driven by [[$gate getMaster] getName], not an AND3"
+    utl::error FLW 1099 "ECO patch: frequency_source\\\[$s\\\] is driven by [[$gate getMaster] getName], not an AND3"
   }
   set lock_pin [eco::input_from $gate $lock_flop 0]
   set inputs {}
@@ -37,7 +37,7 @@ for {set s 0} {$s < 8} {incr s} {
     }
     lassign [eco::source_of [$iterm getNet]] flop polarity
     if {$flop eq "NULL"} {
-      utl::error FLW 969 "ECO patch: input $pin of [$gate getName] comes from no register"
+      utl::error FLW 1069 "ECO patch: input $pin of [$gate getName] comes from no register"
     }
     lappend inputs $pin [eco::state_net $flop [expr {!$polarity}] "eco_source_n_${s}_$pin"]
   }
@@ -108,7 +108,7 @@ foreach iterm [[eco::net core_rst_n_sync] getITerms] {
   set inst [$iterm getInst]
   if {![$iterm isInputSignal] || [string match u_core_reset_sync/* [$inst getName]]} continue
   if {$reset_root ne "" || [regexp {^(AOI|OAI|NAND|NOR|INV|XNOR)} [[$inst getMaster] getName]]} {
-    utl::error FLW 998 "ECO patch: the reset mux behind core_rst_n_sync is not a single non-inverting cell"
+    utl::error FLW 1098 "ECO patch: the reset mux behind core_rst_n_sync is not a single non-inverting cell"
   }
   set reset_root [eco::output_net $inst]
 }
