@@ -60,6 +60,26 @@ the rest of these notes are release 1.0's; release 1.1's own beside them:
      - 2.68%
      - 2.68%
 
+Release 1.2
+-----------
+
+Release 1.2 (level ``cpr_track``) lets an acquiring subcarrier take the
+frequency of the first locked one every cycle, which removes the two
+limits of release 1.1 (``doc/specification.rst``, Frequency tracking). Its
+bound: sequence lock within 24 pilots from any carrier phase, at power-up
+within 0.5 degrees per symbol either way, and after an enable at any offset
+that the locked subcarriers track, with the own term on or off (runs at
+the default and the common-only weighting). It keeps
+release 1.1's ports, registers and port budgets, and it is made as a
+functional ECO on release 1.1's signed leakage database, so outline, pins,
+clock tree, placement and the supply layers stay as release 1.1's.
+
+Release 1.2 is not released: its ECO route has not yet ended clean
+(``runs/track.rst``), so there is no signed database and no ``views/track``.
+A chip stays on release 1.1's views (``views/acq``) until release 1.2 is
+signed; its views will come from ``make track-views`` and replace
+``views/acq`` without a change to the chip's floorplan or pins.
+
 Views
 -----
 

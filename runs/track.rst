@@ -135,3 +135,58 @@ On the same database without the patch the frequency registers had +4.30
 ps (core clock) and +2.30 ps (the reset port's budget), so the mux at the
 register input, about 45 ps in RVT, has to come back from threshold swaps
 on the changed paths.
+
+The functional-ECO stage
+------------------------
+
+``make track-eco`` runs ``eco/track.tcl`` on ``leakage-acq-3``'s database
+with 15 threads under the memory lock (peak 31.8 GB). It reads the router's
+checker on the start (927 markers, 216 s), writes the patch (347 cells, 572
+nets with a new or moved pin), places the cells on free sites beside their
+loads with every start cell fixed (446 fill cells taken out under them, no
+start cell moved, ``check_placement`` clean), routes the changed nets with
+the global router's incremental mode and the detailed router, and then
+checks the tiles that the changed nets touch. A marker that is not in the
+start's reading counts as new; each round routes again every net that a new
+marker names, with its saved guides, for at most three rounds of four
+router passes.
+
+``track-eco-1`` stopped after its first round on a script error (a wire's
+box read as an object); ``track-eco-2`` is the same run with that fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - router passes (violations)
+     - time
+     - new markers after the round
+     - nets routed again
+   * - 1
+     - 2,643, 687, 565, 453
+     - 1,273 s
+     - 421 (927 of 927 start markers as before)
+     - 300, 4,563 guides restored
+   * - 2
+     - 2,628, 744, 634, 548
+     - 1,281 s
+     -
+     -
+
+The new markers of the first round are 232 shorts (221 on M2), 127
+end-of-line keep-outs, 29 end-of-line spacings, 28 metal spacings, 4
+corner spacings and one cut short (84 of zero area). They sit in the loop engine's area, and
+most name a new select or mux net (``eco_first_*``, ``eco_track_*``,
+``eco_track_frequency_*``) beside an unchanged one, for example:
+
+::
+
+   Short  M2  72.8230 54.9900 73.3760 55.0080  net:u_loop_engine/net7174 net:u_ring_node/_0602_
+   Short  M2  68.5300 63.2520 68.6030 63.2700  net:u_loop_engine/integral9\[19\] net:eco_track_0
+   Short  M2  68.4850 63.2880 68.5310 63.3060  net:u_loop_engine/u_carrier_gen\[0\].u_carrier_loop/_0400_ net:eco_track_n_0
+
+Each first-source select and each column's select and its inverse fans out
+to 24 mux cells, and the 48 frequency nets of the mux run across the
+carrier loops, in the densest part of the die, while every other net there
+keeps its wires and cannot move. Routing the 300 nets that the markers
+named again did not lower the count.

@@ -251,31 +251,37 @@ the kit is copied into the repository.
 ## What is open
 
 Release 1.0 (`cpr`, `cpr_eco`) and release 1.1 (`cpr_acq`) pass sign-off,
-and `signoff/pending` has no row. What is left:
+and `signoff/pending` has no row. Release 1.2 (`cpr_track`) is not
+released. What is left:
 
-- The functional ECO on the released database was not built. Release 1.1
-  went through the whole flow at the frozen outline instead (the plan's
-  fallback), so its clock tree, placement and wires are new, it has no
-  `[frozen]` table, and cells added or moved and nets rerouted do not
-  apply. The reasons: the ECO route stage had not ended clean (next item),
-  and the change adds 8,859 cells and 208 flops across all sixteen lanes
-  while the detectors' worst setup path on release 1.0's signed leakage
-  database had +2.00 ps. The worst setup paths into the changed detectors
-  at SS (`eco/report.tcl`, the flow's parasitics): release 1.0 +37.95 ps
-  routed and +2.00 ps after leakage recovery; release 1.1 +33.82 ps routed
-  and +2.03 ps after leakage recovery (`runs/eco.rst`).
-- The ECO route stage (`make eco`) has still not ended clean. Its run
-  `eco-11` made the same hold repair (51 buffers, 556 nets) and its router
-  went 250, 69, 67, 66, 66 violations, then made no progress in a stubborn
-  pass, as `eco-9` had; we stopped it to give its memory to release 1.1's
-  sign-off. Each routing round now ends after five passes, so that the
-  stage reroutes the nets named in the markers (`runs/eco.rst`). Its first
-  run with that limit, `eco-12`, was stopped for the landing in the
-  router's second pass (250, then 156 at 60% of the die); each pass sweeps
-  the whole die in about 25 minutes at 4 threads, so the marker loop has
-  still not been seen to act.
-  Timing margins of release 1.0 stay thin: setup +0.43 ps at SS on `cpr`
-  (+1.89 ps on `cpr_eco`) and hold +0.83 ps at FF.
+- Release 1.2's functional ECO has not ended clean, so `cpr_track` has no
+  signed database, views or sign-off run. The model, specification, RTL
+  patch, bench cases, coverage and mutants of release 1.2 are done; the
+  netlist patch and its placement ran on release 1.1's signed leakage
+  database with every start cell fixed; the route did not end clean
+  (`runs/track.rst`, `track-eco-2`). The router's checker reads 926 markers
+  on release 1.1's routed database with no edit, which the stage keeps as
+  its baseline; these are not settled by the kit's deck, which runs only on
+  the windows that sign-off draws. The fallback, release 1.2 through the
+  whole flow at the frozen outline, was started only to placement.
+- The hold ECO (`make eco`) on release 1.0's database was not run with the
+  mended stage: this session's build folder started empty, and release
+  1.1's rebuild and release 1.2's stage took the machine's memory, so
+  release 1.0 was not rebuilt. The marker loop of `flow/tcl/eco.tcl` reads
+  the markers through a call that returns no list in this OpenROAD
+  (`getAllMarkers`, found while writing release 1.2's stage), so it would
+  have stopped there; release 1.2's stage reads the router's reports
+  instead.
+- `make signoff` from a clean clone was not run. Release 1.1's chain ran
+  here from an empty build folder: `make acq-final` 2 h 29 min (detailed
+  route 1 h 27 min) and `make acq-leakage` 30 min, with other jobs beside
+  them; its views take about 28 min and its sign-off run about 22 min
+  (`runs/acq.rst`). With release 1.0's chain beside it and release 1.2's
+  stage after it, the whole would take about seven hours, the detailed
+  routes, the ECO stage and the sign-off runs one at a time under the
+  memory lock (an estimate), so each release has a target of its own
+  (`make signoff-release-1.0`, `signoff-release-1.1`,
+  `signoff-release-1.2`) and `make signoff` keeps releases 1.0 and 1.1.
 - Release 1.1's limits (`runs/acquisition.rst`). At power-up beyond 0.4
   degrees per symbol acquisition is not guaranteed: at -0.8 one of 30
   phases failed, because after the first lock the mean follows that column
@@ -285,7 +291,8 @@ and `signoff/pending` has no row. What is left:
   it misses about ten cycles of common frequency steps after the enable and
   nothing corrects that with the own term off; the specification asks for
   the own weight to be on for such enables. The bench shows power-up at
-  +0.3 and -0.3 degrees per symbol, not at the bound itself.
+  +0.3 and -0.3 degrees per symbol, not at the bound itself. Release 1.2
+  lifts both limits in the model and the bench, not yet in a layout.
 - The leakage ECO leaves the clock tree, the clock gates and the 6,683 flops
   at their flavour (LVT for flops and tree). Swapping flops would move the
   tree's load and every hold check, which the slack-based swap cannot judge
@@ -299,7 +306,13 @@ and `signoff/pending` has no row. What is left:
   and the first of those pilots clears it, so no output shows the mutant.
   The clock-gate enable mutants are caught only by the column clock check,
   an extra bench that does not count at a release (`tests/README.md`), so a
-  release counts 28 of 30 and 18 of 20.
+  release counts 28 of 30 and 18 of 20. Release 1.2's draw kills 29 of 30
+  and 19 of 20; its survivors are the same slip-corrector bit and
+  `locked_mask6` without its reset (mutant 20), which reads as equivalent
+  while the core reset lasts two cycles or more (the mask then takes the
+  cleared S5 mask before the reset ends); sign-off's prover settled it in
+  release 1.1's draw and ran out of time in release 1.2's.
+  The one drawn mutant in the changed logic was killed.
 - Release 1.0's `column_enable` re-centres the channel phase at re-enable,
   and release 1.0 does not reacquire a subcarrier left to drift. Release
   1.1's `acq/column_drift` shows the drift case; release 1.0 keeps the
@@ -308,12 +321,8 @@ and `signoff/pending` has no row. What is left:
   release. IR drop is static, with ideal supplies at the M9 pins and the
   register files' power from their Liberty and the specification's 5 mW
   budget, so the register-file figures are estimates.
-- `make signoff` with release 1.1 has not been run whole from a clean
-  clone, so its duration is not measured. Release 1.1's own steps took, on
-  this machine with light jobs beside them: detailed route 2 h 16 min (6
-  threads, `route-acq-3`), leakage ECO 28 min, views 28 min, sign-off run 22
-  min. CI with its third group passed in 2,212 s (37 min) at the last
-  landing, against 22 min before. Where the time goes in CI was not
-  measured; release 1.1's function checks alone took about 14 min here
-  (`bench-acq-function`: bench 109 s, coverage 155 s, mutants 532 s), and the
-  three groups share the machine.
+- CI (`ci-6`, 1,214 s) is near the requirements' aim of 20 minutes only
+  with the coverage and mutants of releases 1.0 and 1.1 moved to `make
+  signoff`. A bench change that weakens those releases' coverage or mutant
+  kills shows only there, since the bench file is shared. The machine was
+  loaded by a detailed route during every CI run timed here.
