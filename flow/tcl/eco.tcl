@@ -134,35 +134,28 @@ foreach net [$block getNets] {
 }
 cpr::route_census "before detailed route"
 
-# Nets named by the detailed router's markers
+# Nets named by the detailed router's markers, read from its report (the
+# database's marker sets come back to Tcl as bare pointers)
 proc cpr::marker_nets {report} {
   set block [ord::get_db_block]
-  set category [$block findMarkerCategory "DRC"]
-  set names {}
-  foreach top [$block getMarkerCategories] {
-    lappend names [$top getName]
-  }
   set stream [open $report]
-  set reported [regexp -all -line {^\s*violation type} [read $stream]]
+  set text [read $stream]
   close $stream
-  if {$category eq "NULL"} {
-    if {$reported == 0} {
-      return [list 0 [dict create]]
-    }
-    utl::error FLW 944 "$reported violations in $report but no DRC marker category (categories: $names)"
-  }
+  set reported [regexp -all -line {^\s*violation type} $text]
   set nets [dict create]
   set markers 0
-  foreach marker [$category getAllMarkers] {
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
     incr markers
-    foreach source [$marker getSources] {
-      if {[string match "*dbNet*" $source] && ![$source isSpecial]} {
-        dict set nets [$source getName] $source
+    foreach source [split [string trim $sources] " "] {
+      if {![string match "net:*" $source]} continue
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
       }
     }
   }
   if {$markers != $reported} {
-    utl::error FLW 948 "$markers DRC markers but $reported violations in $report"
+    utl::error FLW 948 "$markers markers with sources but $reported violations in $report"
   }
   return [list $markers $nets]
 }
