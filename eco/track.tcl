@@ -8,7 +8,11 @@
 # mended by threshold-voltage swaps, which keep every footprint.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(CPR_ECO_SOURCE)
+
+# CPR_ECO_RESUME = a database written after routing round N-1 (with
+# CPR_ECO_RESUME_ROUND = N) goes on from that round's marker check
+set resume [expr {[env_var_exists_and_non_empty CPR_ECO_RESUME] ? $::env(CPR_ECO_RESUME) : ""}]
+read_db [expr {$resume ne "" ? $resume : $::env(CPR_ECO_SOURCE)}]
 source $::env(CPR_TCL_DIR)/layer_rc.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(CPR_ECO_DIR)/track_lib.tcl
@@ -32,110 +36,141 @@ proc eco::write_markers {markers file} {
   close $stream
 }
 
-# Router's reading of the start database, before any edit
-set baseline [dict create]
-if {$stop ne "place"} {
+if {$resume ne ""} {
+  # The baseline from its file, the changed nets from the patch's cells and
+  # the nets that still have guides, and every other net's guides from the
+  # start database
   set tiles [eco::die_tiles 4 2]
-  set baseline [eco::markers Baseline $::env(REPORTS_DIR)/eco_baseline_drc.rpt $tiles]
-  eco::write_markers $baseline $::env(RESULTS_DIR)/eco_baseline_markers.tsv
-}
-
-# Cells and places before the patch
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-}
-if {$stop ne "place"} {
-  global_route -start_incremental
-}
-
-source $::env(CPR_ECO_DIR)/track_patch.tcl
-utl::info FLW 1084 "ECO patch: [llength $eco::added] cells added, [dict size $eco::changed] nets changed"
-
-set placed [eco::place_new {eco_frequency_* eco_track_frequency_* eco_track_low_* eco_track_mid_* eco_track_high_* \
-  eco_track_n_* eco_track_[0-9] eco_track_select_* eco_mask7_* eco_locked_mask7_* eco_core_reset_n \
-  eco_first_* eco_none_below_* eco_none_from4_* eco_source_any_low eco_source_any_high eco_source_any eco_source_? eco_source_n_*} \
-  [expr {round(1.35 * [$block getDbUnitsPerMicron])}] 4]
-set stream [open $::env(RESULTS_DIR)/eco_cells.tsv w]
-foreach item $placed {
-  lassign $item name master x y distance
-  puts $stream [format "%s\t%s\t%.3f\t%.3f\t%s" $name $master [expr {$x / 1000.0}] [expr {$y / 1000.0}] $distance]
-}
-close $stream
-set stream [open $::env(RESULTS_DIR)/eco_removed_fill.tsv w]
-foreach item $eco::removed_fill {
-  lassign $item name master x y
-  puts $stream [format "%s\t%s\t%.3f\t%.3f" $name $master [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
-close $stream
-utl::info FLW 1085 "ECO place: [llength $placed] cells placed, [llength $eco::removed_fill] fill cells taken out"
-check_placement -verbose
-
-# No start cell moved or changed
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [$inst getLocation]} {
-    incr moved
-    utl::warn FLW 1086 "ECO place: $name moved"
+  set baseline [eco::read_markers $::env(RESULTS_DIR)/eco_baseline_markers.tsv]
+  foreach inst [$block getInsts] {
+    if {![string match eco_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set eco::changed [$net getName] $net }
+    }
   }
-}
-if {$moved > 0} {
-  utl::error FLW 1087 "ECO place: $moved start cells moved"
-}
-global_connect
-
-# Exceptions of the changed logic, on the names the patch gives
-read_sdc $::env(CPR_CONSTRAINTS_DIR)/track.sdc
-
-# A first look at the changed paths with placement parasitics, before the
-# route (the stage can stop here)
-if {$stop eq "place"} {
-  estimate_parasitics -placement
-  set through [get_pins -of_objects [get_cells eco_*] -filter "direction==output"]
-  foreach corner $::env(CORNERS) {
-    report_checks -path_delay max -corner $corner -through $through -format end -group_path_count 10
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getGuides]] > 0} { dict set eco::changed [$net getName] $net }
   }
-  report_checks -path_delay max -through $through -fields {slew cap} -digits 2
-  report_checks -path_delay min -through $through -format end -group_path_count 5
-  write_db $::env(RESULTS_DIR)/eco_placed.odb
-  exit
-}
-
-# Route the changed nets only. Their old wires go; every other net keeps its
-# wires and loses its guides, which are kept aside in case a marker names it.
-dict for {name net} $eco::changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-
-set saved_guides [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $eco::changed [$net getName]]} continue
-  set pieces {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend pieces [list [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  set saved_guides [eco::start_guides $::env(CPR_ECO_SOURCE)]
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
   }
-  dict set saved_guides [$net getName] $pieces
-  $net clearGuides
+  read_sdc $::env(CPR_CONSTRAINTS_DIR)/track.sdc
+  set first_round $::env(CPR_ECO_RESUME_ROUND)
+  utl::info FLW 1082 "ECO resume at round $first_round: [dict size $baseline] baseline markers, [dict size $eco::changed] changed nets"
+} else {
+  # Router's reading of the start database, before any edit
+  set baseline [dict create]
+  if {$stop ne "place"} {
+    set tiles [eco::die_tiles 4 2]
+    set baseline [eco::markers Baseline $::env(REPORTS_DIR)/eco_baseline_drc.rpt $tiles]
+    eco::write_markers $baseline $::env(RESULTS_DIR)/eco_baseline_markers.tsv
+  }
+
+  # Cells and places before the patch
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  }
+  if {$stop ne "place"} {
+    global_route -start_incremental
+  }
+
+  source $::env(CPR_ECO_DIR)/track_patch.tcl
+  utl::info FLW 1084 "ECO patch: [llength $eco::added] cells added, [dict size $eco::changed] nets changed"
+
+  set placed [eco::place_new {eco_frequency_* eco_track_frequency_* eco_track_low_* eco_track_mid_* eco_track_high_* \
+    eco_track_n_* eco_track_[0-9] eco_track_select_* eco_mask7_* eco_locked_mask7_* eco_core_reset_n \
+    eco_first_* eco_none_below_* eco_none_from4_* eco_source_any_low eco_source_any_high eco_source_any eco_source_? eco_source_n_*} \
+    [expr {round(1.35 * [$block getDbUnitsPerMicron])}] 4]
+  set stream [open $::env(RESULTS_DIR)/eco_cells.tsv w]
+  foreach item $placed {
+    lassign $item name master x y distance
+    puts $stream [format "%s\t%s\t%.3f\t%.3f\t%s" $name $master [expr {$x / 1000.0}] [expr {$y / 1000.0}] $distance]
+  }
+  close $stream
+  set stream [open $::env(RESULTS_DIR)/eco_removed_fill.tsv w]
+  foreach item $eco::removed_fill {
+    lassign $item name master x y
+    puts $stream [format "%s\t%s\t%.3f\t%.3f" $name $master [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  close $stream
+  utl::info FLW 1085 "ECO place: [llength $placed] cells placed, [llength $eco::removed_fill] fill cells taken out"
+  check_placement -verbose
+
+  # No start cell moved or changed
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+      incr moved
+      utl::warn FLW 1086 "ECO place: $name moved"
+    }
+  }
+  if {$moved > 0} {
+    utl::error FLW 1087 "ECO place: $moved start cells moved"
+  }
+  global_connect
+
+  # Exceptions of the changed logic, on the names the patch gives
+  read_sdc $::env(CPR_CONSTRAINTS_DIR)/track.sdc
+
+  # A first look at the changed paths with placement parasitics, before the
+  # route (the stage can stop here)
+  if {$stop eq "place"} {
+    estimate_parasitics -placement
+    set through [get_pins -of_objects [get_cells eco_*] -filter "direction==output"]
+    foreach corner $::env(CORNERS) {
+      report_checks -path_delay max -corner $corner -through $through -format end -group_path_count 10
+    }
+    report_checks -path_delay max -through $through -fields {slew cap} -digits 2
+    report_checks -path_delay min -through $through -format end -group_path_count 5
+    write_db $::env(RESULTS_DIR)/eco_placed.odb
+    exit
+  }
+
+  # Route the changed nets only. Their old wires go; every other net keeps its
+  # wires and loses its guides, which are kept aside in case a marker names it.
+  dict for {name net} $eco::changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+
+  set saved_guides [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $eco::changed [$net getName]]} continue
+    set pieces {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend pieces [eco::guide_piece $guide]
+    }
+    dict set saved_guides [$net getName] $pieces
+    $net clearGuides
+  }
+
+  set first_round 1
 }
 
 set rounds $::env(CPR_ECO_ROUTE_ROUNDS)
-for {set round 1} {1} {incr round} {
-  set start [clock seconds]
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 \
-    -droute_end_iter $::env(CPR_ECO_ROUTE_ITERATIONS)
-  utl::info FLW 1088 "ECO route round $round: [expr {[clock seconds] - $start}] s"
-  write_db $::env(RESULTS_DIR)/eco_route_$round.odb
+set check_only [expr {$resume ne ""}]
+for {set round [expr {$first_round - $check_only}]} {1} {incr round} {
+  if {$check_only} {
+    set check_only 0
+  } else {
+    set start [clock seconds]
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 \
+      -droute_end_iter $::env(CPR_ECO_ROUTE_ITERATIONS)
+    utl::info FLW 1088 "ECO route round $round: [expr {[clock seconds] - $start}] s"
+    write_db $::env(RESULTS_DIR)/eco_route_$round.odb
+  }
 
   # Markers that the start database did not have
   set after [eco::markers Round$round $::env(REPORTS_DIR)/eco_check_$round.rpt \
@@ -180,9 +215,7 @@ for {set round 1} {1} {incr round} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     if {[llength [$net getGuides]] == 0 && [dict exists $saved_guides $name]} {
       foreach piece [dict get $saved_guides $name] {
-        lassign $piece layer via_layer x0 y0 x1 y1 congested
-        if {$via_layer eq "NULL"} { set via_layer $layer }
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+        eco::restore_guide $net $piece
         incr restored
       }
     }

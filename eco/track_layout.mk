@@ -22,7 +22,7 @@ TRACK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 TRACK_ECO_INPUTS = $(TRACK_SOURCE) $(TRACK_SOURCE_SPEF) $(ACQ_RESULTS)/leakage/6_final.sdc \
-	eco/track.tcl eco/track_lib.tcl eco/track_patch.tcl eco/track_layout.mk
+	eco/track.tcl eco/track_lib.tcl eco/track_patch.tcl eco/track_layout.mk flow/constraints/track.sdc
 
 .PHONY: track-synth track-eco track-views track-views-commit track-signoff-checks track-signoff track-record
 
@@ -97,3 +97,23 @@ route-markers:
 		CPR_ECO_DIR=$(CURDIR)/eco > $(MARKERS_OUT)/log.txt 2>&1 || { tail -20 $(MARKERS_OUT)/log.txt; exit 1; }
 	grep "FLW-096" $(MARKERS_OUT)/log.txt
 	cut -f1,2 $(MARKERS_OUT)/markers.tsv | sort | uniq -c
+
+# The stage again from a routing round's database (make track-eco-resume
+# TRACK_RESUME_ROUND=N goes on from eco_route_<N-1>.odb), for a stage that
+# stopped with markers left
+TRACK_RESUME_ROUND ?= 4
+.PHONY: track-eco-resume
+track-eco-resume:
+	test -s $(TRACK_ECO_RESULTS)/eco_route_$$(( $(TRACK_RESUME_ROUND) - 1 )).odb
+	test -s $(TRACK_ECO_RESULTS)/eco_baseline_markers.tsv
+	$(MEMORY_LOCK) $(TRACK_ORFS) NUM_CORES=$(TRACK_ECO_CORES) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/eco/track.tcl RUN_LOG_NAME_STEM=6_0_eco_resume_$(TRACK_RESUME_ROUND) \
+		CPR_ECO_SOURCE=$(TRACK_SOURCE) CPR_ECO_DIR=$(CURDIR)/eco \
+		CPR_ECO_RESUME=$(TRACK_ECO_RESULTS)/eco_route_$$(( $(TRACK_RESUME_ROUND) - 1 )).odb \
+		CPR_ECO_RESUME_ROUND=$(TRACK_RESUME_ROUND) \
+		CPR_ECO_ROUTE_ROUNDS=$$(( $(TRACK_RESUME_ROUND) + 1 )) CPR_ECO_ROUTE_ITERATIONS=$(TRACK_ROUTE_ITERATIONS)
+	test -s $(TRACK_ECO_RESULTS)/6_1_fill.odb
+	cp $(ACQ_RESULTS)/leakage/6_final.sdc $(TRACK_ECO_RESULTS)/6_final.sdc
+	cp $(ACQ_RESULTS)/leakage/scan_chains.txt $(TRACK_ECO_RESULTS)/scan_chains.txt
+	$(TRACK_ORFS) NUM_CORES=$(TRACK_SYNTH_CORES) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds
+	test -s $(TRACK_ECO_RESULTS)/6_final.gds

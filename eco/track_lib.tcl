@@ -491,3 +491,56 @@ proc eco::repair_setup {passes} {
   }
   return $swaps
 }
+
+# Guides kept by layer name, so that they can come from another database
+proc eco::guide_piece {guide} {
+  set box [$guide getBox]
+  set via [$guide getViaLayer]
+  return [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+}
+
+proc eco::restore_guide {net piece} {
+  set tech [[ord::get_db] getTech]
+  lassign $piece layer via x0 y0 x1 y1 congested
+  set layer [$tech findLayer $layer]
+  set via [expr {$via eq "" ? $layer : [$tech findLayer $via]}]
+  odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+}
+
+# Every signal net's guides in the start database, by net name
+proc eco::start_guides {file} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  set guides [dict create]
+  foreach net [[[$db getChip] getBlock] getNets] {
+    if {[$net isSpecial]} continue
+    set pieces {}
+    foreach guide [$net getGuides] {
+      lappend pieces [eco::guide_piece $guide]
+    }
+    dict set guides [$net getName] $pieces
+  }
+  odb::dbDatabase_destroy $db
+  return $guides
+}
+
+# Markers written by eco::write_markers
+proc eco::read_markers {file} {
+  set markers [dict create]
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 4} {
+      utl::error FLW 1081 "ECO resume: $file: unreadable line: $line"
+    }
+    lassign $fields rule layer box sources
+    lassign [split $box " "] x0 y0 x1 y1
+    dict set markers [list $rule $layer $x0 $y0 $x1 $y1] $sources
+  }
+  close $stream
+  if {[dict size $markers] == 0} {
+    utl::error FLW 1080 "ECO resume: $file holds no marker"
+  }
+  return $markers
+}
