@@ -181,7 +181,8 @@ proc cpr::report_size {} {
   puts [format "cpr size: core %.3f x %.3f um at %.0f%%" $width $height [expr {$cpr::utilization * 100}]]
 }
 
-# Standard cell area over free area in the west strip and each column
+# Standard cell area over free area in the west strip and each column; on
+# a filled database, fill and decap cells are left out
 proc cpr::report_regions {} {
   lassign [cpr::core] llx lly urx ury
   set regions [list [list strip {*}[cpr::strip_span]]]
@@ -205,7 +206,7 @@ proc cpr::report_regions {} {
     set area 0.0
     foreach inst [[cpr::block] getInsts] {
       set master [$inst getMaster]
-      if {[$master isBlock]} continue
+      if {[$master isBlock] || [$master isFiller] || [string match DECAP* [$master getName]]} continue
       set box [$inst getBBox]
       set x [cpr::um [expr {([$box xMin] + [$box xMax]) / 2}]]
       if {$x < $x0 || $x >= $x1} continue

@@ -130,31 +130,31 @@ sign-off's own, with parasitics extracted from the routed layout; this
 session's rebuild (`signoff-4`, `signoff-eco-2`) gave the same figures. The
 `cpr_acq` figures are sign-off's own from `signoff-acq-1`, unless the row names another run.
 
-| target | specification | `cpr` | `cpr_eco` | `cpr_acq` (release 1.1) |
-|---|---|---|---|---|
-| throughput | at least 16 symbols per cycle | 16.000 (bench `workload`) | same RTL | 16 (bench `acq/workload`) |
-| carrier loop lag | at most 12 cycles | 11 (bench `phase_step`) | same RTL | 11 (bench `acq/phase_step`) |
-| acquisition | from any phase within 20 pilots (release 1.1) | from within 18 degrees only (`acq-study-2`) | same RTL | whole quarter turn; 13 pilots in `acq/acquisition_sweep`, at most 17 in the study |
-| setup, both modes, SS, TT and FF | no violation | worst +0.43 ps (func, SS) | worst +1.89 ps (func, SS) | worst +2.00 ps (func, SS); +221.7 TT, +260.0 FF |
-| hold, both modes, SS, TT and FF | no violation | worst +0.83 ps (FF) | worst +0.83 ps (FF) | worst +1.81 ps (FF); +13.21 SS, +11.91 TT |
-| starting utilization | 54% | 54.3% at the floorplan, 56.0% routed | same layout | 58.0% at the floorplan at the frozen outline, 60.1% placed and routed |
-| outline | 2:1, long edges north and south, die at most 24,435 um2 | core 214.27 x 107.46 um, die 218.59 x 111.78 um (24,434.2 um2) | same | same outline |
-| size | 82,002 synthesized, 80,514 placed (measured, see below) | 85,251 standard cells routed | same cells, 26,605 of them swapped | 90,861 synthesized, 94,016 placed and routed |
-| SLVT share | at most 35% at every stage | 28.2% synthesis, 28.8% placement, 27.3% clock tree, route and final | 1.8% | 29.0% synthesis, 29.6% placement, 28.2% clock tree, 28.1% route and final; 2.3% after leakage recovery |
-| RVT after leakage recovery | at least 30% | 57.7% before recovery | 81.0% | 80.7% (30,725 cells swapped, one driver moved to LVT for slew) |
-| leakage at TT (workload, sign-off's power check) | for information | 1.309 mW | 1.083 mW (17% less; standard cells 83% less by their Liberty) | 1.091 mW (standard cells 82% less by their Liberty, `leakage-acq-2`) |
-| power at TT (workload) | for information | 141.3 mW | 139.1 mW | 143.3 mW |
-| column regions after placement | under about 65% | 38% to 57% (`place-4`) | same placement | not measured (no region report run) |
-| unconstrained endpoints in func | none | none | none | none (sign-off's `constrained`, 19 of 19) |
-| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | same bench | 99.8% lines, 99.6% branches |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 with the column clock check; 28 and 18 by `cpr_tb` alone (what a release counts) | same bench | the same counts, no survivor in changed logic |
-| static IR drop | at most 3% per rail | VDD 2.68%, VSS 2.64% | VDD 2.68%, VSS 2.64% | 2.68% (worst rail) |
-| port skew (core clock) | within 44.4 ps of the mean | 17.6 ps at SS | 17.6 ps at SS | 26.1 ps |
-| clock slew at TT | at most 60 ps | 42.4 ps | same tree | 30.8 ps |
-| M6 over the register-file row | under 80% | 4.74% of the free tracks (`make macro-row`) | same wires | 7.58% |
-| DRC, LVS, routing | clean | clean (DRC on 53 of 264 windows, the kit has no antenna rules) | clean | clean (DRC on 53 of 264 windows), 402,422 um of wire |
-| only thresholds changed | `[frozen]`: logic, placement, clock tree, pins, outline, every routing and via layer | | 0 cells added, removed or moved, 26,605 resized (flavour), 0 nets rerouted; every layer unchanged | no `[frozen]`: built through the whole flow |
-| scan shift, 17 chains | every chain shifts | all pass on the final netlist | all pass | all pass on the leakage database |
+| target | specification | `cpr` | `cpr_eco` | `cpr_acq` (release 1.1) | `cpr_track` (release 1.2, not released) |
+|---|---|---|---|---| --- |
+| throughput | at least 16 symbols per cycle | 16.000 (bench `workload`) | same RTL | 16 (bench `acq/workload`) | 16 (bench `track/workload`) |
+| carrier loop lag | at most 12 cycles | 11 (bench `phase_step`) | same RTL | 11 (bench `acq/phase_step`) | 11 (bench `track/phase_step`) |
+| acquisition | from any phase within 20 pilots (release 1.1) | from within 18 degrees only (`acq-study-2`) | same RTL | whole quarter turn; 13 pilots in `acq/acquisition_sweep`, at most 17 in the study | N = 24 from any phase; power-up within 0.5 deg/symbol; 18 pilots in `track/acquisition_sweep` at +0.5 and -0.5 |
+| setup, both modes, SS, TT and FF | no violation | worst +0.43 ps (func, SS) | worst +1.89 ps (func, SS) | worst +2.00 ps (func, SS); +221.7 TT, +260.0 FF | not signed (ECO route open, `runs/track.rst`) |
+| hold, both modes, SS, TT and FF | no violation | worst +0.83 ps (FF) | worst +0.83 ps (FF) | worst +1.81 ps (FF); +13.21 SS, +11.91 TT | not signed |
+| starting utilization | 54% | 54.3% at the floorplan, 56.0% routed | same layout | 58.0% at the floorplan at the frozen outline, 60.1% placed and routed | release 1.1's placement and 347 ECO cells |
+| outline | 2:1, long edges north and south, die at most 24,435 um2 | core 214.27 x 107.46 um, die 218.59 x 111.78 um (24,434.2 um2) | same | same outline | release 1.1's (frozen) |
+| size | 82,002 synthesized, 80,514 placed (measured, see below) | 85,251 standard cells routed | same cells, 26,605 of them swapped | 90,861 synthesized, 94,016 placed and routed | 347 cells added by the ECO |
+| SLVT share | at most 35% at every stage | 28.2% synthesis, 28.8% placement, 27.3% clock tree, route and final | 1.8% | 29.0% synthesis, 29.6% placement, 28.2% clock tree, 28.1% route and final; 2.3% after leakage recovery | not measured on an ECO database |
+| RVT after leakage recovery | at least 30% | 57.7% before recovery | 81.0% | 80.7% (30,725 cells swapped, one driver moved to LVT for slew) | not measured on an ECO database |
+| leakage at TT (workload, sign-off's power check) | for information | 1.309 mW | 1.083 mW (17% less; standard cells 83% less by their Liberty) | 1.091 mW (standard cells 82% less by their Liberty, `leakage-acq-2`) | not measured |
+| power at TT (workload) | for information | 141.3 mW | 139.1 mW | 143.3 mW | not measured |
+| column regions after placement | under about 65% | 38% to 57% (`place-4`) | same placement | 50.4% (west strip) to 58.4% (`place-report` on `route-acq-4`) | 52.6% (west strip) to 61.3% on release 1.1's final placement with the ECO's 347 cells, up to 0.8 points over it (`track-eco-2`, second round) |
+| unconstrained endpoints in func | none | none | none | none (sign-off's `constrained`, 19 of 19) | not run |
+| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | same bench | 99.8% lines, 99.6% branches | 99.8% lines, 99.6% branches (`function-track`) |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 with the column clock check; 28 and 18 by `cpr_tb` alone (what a release counts) | same bench | the same counts, no survivor in changed logic | 29 of 30, 19 of 20 in control; the changed logic's drawn mutant killed |
+| static IR drop | at most 3% per rail | VDD 2.68%, VSS 2.64% | VDD 2.68%, VSS 2.64% | 2.68% (worst rail) | not run |
+| port skew (core clock) | within 44.4 ps of the mean | 17.6 ps at SS | 17.6 ps at SS | 26.1 ps | not run |
+| clock slew at TT | at most 60 ps | 42.4 ps | same tree | 30.8 ps | not run |
+| M6 over the register-file row | under 80% | 4.74% of the free tracks (`make macro-row`) | same wires | 7.58% | not run |
+| DRC, LVS, routing | clean | clean (DRC on 53 of 264 windows, the kit has no antenna rules) | clean | clean (DRC on 53 of 264 windows), 402,422 um of wire | not run; the ECO route left new markers (`track-eco-2`) |
+| only thresholds changed | `[frozen]`: logic, placement, clock tree, pins, outline, every routing and via layer | | 0 cells added, removed or moved, 26,605 resized (flavour), 0 nets rerouted; every layer unchanged | no `[frozen]`: built through the whole flow | `[frozen]` against release 1.1's leakage database, written once the route is clean |
+| scan shift, 17 chains | every chain shifts | all pass on the final netlist | all pass | all pass on the leakage database | not run |
 
 The planned size is the measured one. The plan's first estimate was about
 50,000 placed cells; eight subcarriers are needed for 16 symbols per cycle,
