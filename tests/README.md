@@ -111,6 +111,38 @@ in. The generator therefore puts that phase back within 6 degrees of its
 quadrant when the subcarrier comes back, and leaves the far end's sequence
 and quarter turn where they are.
 
+## Release 1.2 runs
+
+Release 1.2 has its own cases in `tests/cases/track/`, computed with the
+model's frequency tracking (`Core(acquisition=True, tracking=True)`), and
+runs them with `+test=track/NAME` on the RTL that `make track-rtl` writes to
+`build/rtl-track`:
+
+    python3 model/scenarios.py --release 1.2
+
+They are release 1.1's twelve runs on the tracking model, with these
+changes. `acquisition_sweep` powers up at +0.5 and -0.5 degrees per symbol,
+the bound of release 1.2, with the eight columns 11.25 degrees apart, and
+its `FIGURE acquisition_pilots` (18) is held to 24 by
+`+acquisition_pilots_max=24`. `column_drift_offset` (87,413 core cycles)
+goes on after release 1.1's content with three parts:
+
+| part | what it covers |
+| --- | --- |
+| common-only enable | every channel at 3.6 degrees per symbol, `WEIGHT` = 0x0070, column 0 locked alone and the other seven enabled again; they lock within 10 pilots, and the model checks in every cycle for 1,000 pilots that subcarrier 5's F equals column 0's (release 1.1 from the same state loses column 0's lock by pilot 80) |
+| pending disable | `ENABLE` = 0x02 written two pilots after column 1's enable beside locked column 0, so the source set is empty until the write lands; column 1 keeps column 0's F instead of loading 0 |
+| source loss | the source column loses lock while another column tracks it |
+
+The bench cannot read F. The generator checks F in the model, and shows
+that an F one integral step off (8 LSB) changes the output lanes within 99
+cycles, so the bench's lane comparison would see it; the bits of F below
+that step never change at this weighting, and no port shows them. The
+patched loop engine asserts in every run that no tracking source is
+enabled in an enable load's cycle or the cycle after, and that no column
+tracks in the first cycle after the core reset; the layout's false paths
+into the tracked-frequency mux rest on these (`flow/constraints/track.sdc`),
+and `tests/faults/track_source_in_enable_load.patch` makes the first fire.
+
 ## Column clock check
 
 No port shows whether a disabled column's clock is stopped, because a column
