@@ -170,8 +170,13 @@ box read as an object); ``track-eco-2`` is the same run with that fixed:
    * - 2
      - 2,628, 744, 634, 548
      - 1,281 s
-     -
-     -
+     - 51 (918 of 927 start markers as before)
+     - 33, 311 guides restored
+   * - 3
+     - 1,017, 650, 637, ...
+     - 1,175 s
+     - 16 (918 of 927 start markers as before)
+     - the stage stops: three rounds are its limit
 
 The new markers of the first round are 232 shorts (221 on M2), 127
 end-of-line keep-outs, 29 end-of-line spacings, 28 metal spacings, 4
@@ -188,5 +193,21 @@ most name a new select or mux net (``eco_first_*``, ``eco_track_*``,
 Each first-source select and each column's select and its inverse fans out
 to 24 mux cells, and the 48 frequency nets of the mux run across the
 carrier loops, in the densest part of the die, while every other net there
-keeps its wires and cannot move. Routing the 300 nets that the markers
-named again did not lower the count.
+keeps its wires and cannot move until a marker names it. Routing the nets
+that the markers named again, with their guides back, took the new markers
+from 421 to 51 to 16; the router's own counts stay high because they also
+hold the start's markers in the windows it works on. ``track-eco-2`` took
+78.5 min (baseline 3.6 min, patch and placement 2 min, three rounds of 20
+to 21 min with their checks of 3.4 to 4.1 min) and peaked at 31.8 GB.
+
+The 16 left after the third round sit at five places: two first-source
+selects beside carrier-loop nets on M2 (a short, end-of-line keep-outs and
+spacing), one first-source select on M3 (a minimum width), and an
+unchanged top-level net (``_002_``) on M5 with five markers at one spot:
+
+::
+
+   Short          M2  128.1010 65.7900 128.1110 65.8080  net:u_loop_engine/u_carrier_gen\[4\].u_carrier_loop/_0083_ net:eco_first_5
+   Min Width      M3  100.3680 63.8500 100.3860 63.8590  net:eco_first_1
+   Metal Spacing  M5   59.8080 56.2350  59.8320 56.2450  net:_002_
+
