@@ -211,3 +211,27 @@ unchanged top-level net (``_002_``) on M5 with five markers at one spot:
    Min Width      M3  100.3680 63.8500 100.3860 63.8590  net:eco_first_1
    Metal Spacing  M5   59.8080 56.2350  59.8320 56.2450  net:_002_
 
+
+Fallback at placement
+---------------------
+
+The fallback, release 1.2 through the whole flow from the changed RTL at the
+frozen outline, was started beside the stage and taken only to placement
+(``make place FLOW_WORK=build/flow-track CPR_RELEASE=1.2``, 4 threads, 33
+min; ``place-track-1``). ``make place-report`` on it reads, in ``func`` at
+SS with ideal clocks and placement parasitics:
+
+::
+
+   wns max -215.85
+   tns max -34031.49
+   cpr region: strip     ... 53.1%
+   cpr region: column 0 to 7 ... 53.0% to 58.1%
+
+against -43.42 ps for release 1.1 at the same point. Its worst path runs
+from a slip corrector's lock through the enable load's source selection
+into one column's next F and on through the tracked-frequency mux into
+another column's register. That is the path that the ECO's exceptions
+declare false (``flow/constraints/track.sdc``); they name the ECO's cells,
+and no exceptions were written for the fallback's own netlist, so this
+figure does not yet say whether the fallback closes.
