@@ -177,6 +177,11 @@ box read as an object); ``track-eco-2`` is the same run with that fixed:
      - 1,175 s
      - 16 (918 of 927 start markers as before)
      - the stage stops: three rounds are its limit
+   * - 4 (``track-eco-3``, resumed)
+     - 146, 66, 62, 62
+     - 1,063 s
+     - 7 (918 of 927 start markers as before)
+     - 2, 9 guides restored
 
 The new markers of the first round are 232 shorts (221 on M2), 127
 end-of-line keep-outs, 29 end-of-line spacings, 28 metal spacings, 4
@@ -199,6 +204,15 @@ from 421 to 51 to 16; the router's own counts stay high because they also
 hold the start's markers in the windows it works on. ``track-eco-2`` took
 78.5 min (baseline 3.6 min, patch and placement 2 min, three rounds of 20
 to 21 min with their checks of 3.4 to 4.1 min) and peaked at 31.8 GB.
+
+``track-eco-3`` (``make track-eco-resume TRACK_RESUME_ROUND=4``) went on
+from the third round's database: it read the baseline back from its file,
+took the other nets' guides from the start database, checked the third
+round again (the same 16 new markers, 185 s), and routed the 7 nets they
+name. Its fourth round left 7 new markers, all on one net that gained a pin
+(``_002_``, the inverted output of ``config_active[20]``, into a tracking
+source gate): five at one spot on M5 and two on M3. A fifth round was
+running when this record was written.
 
 The 16 left after the third round sit at five places: two first-source
 selects beside carrier-loop nets on M2 (a short, end-of-line keep-outs and
