@@ -712,6 +712,39 @@ every flop counted as its scan twin, macros aside, unless marked.
      - 
      - 
 
+   * - ``track-eco-2``
+     - final form
+     - ``make track-eco`` (15 threads, 78.5 min, 31.8 GB): 347 cells, 446 fill cells out, no start cell moved; new markers 421, 51, 16 after three rounds; stopped at its round limit
+     - 347 added
+     - 
+     - 
+     - 
+     - 
+     - 16 new (checker)
+     - 
+
+   * - ``track-eco-3``
+     - final form
+     - ``make track-eco-resume TRACK_RESUME_ROUND=4`` from the third round: 7 new markers after the fourth, all on one net; a fifth round was running at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7 new (checker)
+     - 
+
+   * - ``place-track-1``
+     - design_track.json
+     - release 1.2 through the flow to placement at the frozen outline (33 min): worst path the one the ECO's exceptions declare false
+     - 
+     - -215.85
+     - -34,031
+     - 
+     - 
+     - 
+     - 
+
 Records: ``synth.rst`` (size, the subcarrier count, merged registers),
 ``place.rst`` (floorplan, placement and slack), ``cts.rst`` (a first clock
 tree, global route and detailed route), ``signoff.rst`` (the whole sign-off
