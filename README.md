@@ -26,7 +26,10 @@ same 26,605 swaps and a byte-identical database. Release 1.1 (level
 whole flow at the frozen outline with its own leakage ECO, and its
 leakage-recovered database gave SIGNOFF PASS in `signoff-acq-1` (29
 passed, figures recorded in `runs/signoff.csv`; `runs/acq.rst`).
-The block is flat: there is no hierarchy in the layout, and sign-off timing
+Release 1.2 (level `cpr_track`), in which acquiring columns track the
+locked frequency, is designed, specified and verified at RTL, and its
+functional ECO on release 1.1's database is under way; it is not signed
+(`runs/track.rst`). The block is flat: there is no hierarchy in the layout, and sign-off timing
 is flat.
 
 **RTL freeze.** Release 1.0's RTL is frozen at 5f38dd4. Release 1.1 changes
