@@ -725,13 +725,13 @@ every flop counted as its scan twin, macros aside, unless marked.
 
    * - ``track-eco-3``
      - final form
-     - ``make track-eco-resume TRACK_RESUME_ROUND=4`` from the third round: 7 new markers after the fourth, all on one net; a fifth round was running at the landing
+     - ``make track-eco-resume TRACK_RESUME_ROUND=4`` from the third round (47 min): 7 then 5 new markers after the fourth and fifth, one net at one spot on M5; stopped at its round limit
      - 
      - 
      - 
      - 
      - 
-     - 7 new (checker)
+     - 5 new (checker)
      - 
 
    * - ``place-track-1``

@@ -182,6 +182,11 @@ box read as an object); ``track-eco-2`` is the same run with that fixed:
      - 1,063 s
      - 7 (918 of 927 start markers as before)
      - 2, 9 guides restored
+   * - 5
+     - 145, 124, 124, 124
+     - 1,143 s
+     - 5 (918 of 927 start markers as before)
+     - the stage stops at its round limit
 
 The new markers of the first round are 232 shorts (221 on M2), 127
 end-of-line keep-outs, 29 end-of-line spacings, 28 metal spacings, 4
@@ -211,8 +216,23 @@ took the other nets' guides from the start database, checked the third
 round again (the same 16 new markers, 185 s), and routed the 7 nets they
 name. Its fourth round left 7 new markers, all on one net that gained a pin
 (``_002_``, the inverted output of ``config_active[20]``, into a tracking
-source gate): five at one spot on M5 and two on M3. A fifth round was
-running when this record was written.
+source gate): five at one spot on M5 and two on M3. The fifth cleared the
+M3 pair and left the five on M5, which have stood at the same spot since the
+third round (47 min for the resumed run):
+
+::
+
+   Lef58EolKeepOut        M5  59.8080 56.2350 59.8320 56.2450  net:_002_
+   Metal Spacing          M5  59.8080 56.2350 59.8320 56.2450  net:_002_
+   Lef58SpacingEndOfLine  M5  59.8080 56.2350 59.8320 56.2450  net:_002_
+
+A violation of one net with itself at one place, which five reroutes of
+that net did not move, points at its access to a pin or a via there rather
+than at crowding; the next step is to look at that net's wires on M5 at
+(59.81, 56.24) and route it with the spot blocked, or give the new pin its
+own tap from the register's output tree. The stage's timing, fill and
+final checks were therefore not reached, and release 1.2 has no ECO
+database to sign.
 
 The 16 left after the third round sit at five places: two first-source
 selects beside carrier-loop nets on M2 (a short, end-of-line keep-outs and

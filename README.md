@@ -155,7 +155,7 @@ session's rebuild (`signoff-4`, `signoff-eco-2`) gave the same figures. The
 | port skew (core clock) | within 44.4 ps of the mean | 17.6 ps at SS | 17.6 ps at SS | 26.1 ps | not run |
 | clock slew at TT | at most 60 ps | 42.4 ps | same tree | 30.8 ps | not run |
 | M6 over the register-file row | under 80% | 4.74% of the free tracks (`make macro-row`) | same wires | 7.58% | not run |
-| DRC, LVS, routing | clean | clean (DRC on 53 of 264 windows, the kit has no antenna rules) | clean | clean (DRC on 53 of 264 windows), 402,422 um of wire | not run; the ECO route left 7 new markers after four rounds (`track-eco-3`) |
+| DRC, LVS, routing | clean | clean (DRC on 53 of 264 windows, the kit has no antenna rules) | clean | clean (DRC on 53 of 264 windows), 402,422 um of wire | not run; the ECO route left 5 new markers, one net at one spot, after five rounds (`track-eco-3`) |
 | only thresholds changed | `[frozen]`: logic, placement, clock tree, pins, outline, every routing and via layer | | 0 cells added, removed or moved, 26,605 resized (flavour), 0 nets rerouted; every layer unchanged | no `[frozen]`: built through the whole flow | `[frozen]` against release 1.1's leakage database, written once the route is clean |
 | scan shift, 17 chains | every chain shifts | all pass on the final netlist | all pass | all pass on the leakage database | not run |
 
@@ -263,9 +263,11 @@ released. What is left:
   netlist patch and its placement ran on release 1.1's signed leakage
   database with every start cell fixed, and its route has not yet ended
   clean: new markers went 421, 51, 16 over three rounds (`track-eco-2`,
-  78.5 min at 15 threads, 31.8 GB) and 7 after a fourth (`track-eco-3`,
-  all on one net that gained a pin), so setup, hold, `[frozen]`, views
-  and sign-off of `cpr_track` have not been run (`runs/track.rst`). The router's checker reads 926 markers
+  78.5 min at 15 threads, 31.8 GB), then 7 and 5 after a fourth and fifth
+  round (`track-eco-3`, resumed, 47 min). The last five are one net that
+  gained a pin, at one spot on M5, unmoved since the third round. So
+  setup, hold, `[frozen]`, views and sign-off of `cpr_track` have not been
+  run (`runs/track.rst`). The router's checker reads 926 markers
   on release 1.1's routed database with no edit, which the stage keeps as
   its baseline; these are not settled by the kit's deck, which runs only on
   the windows that sign-off draws. The fallback, release 1.2 through the
