@@ -12,6 +12,7 @@ all: bench
 include flow.mk
 include eco/eco.mk
 include eco/acq.mk
+include eco/fix.mk
 include eco/track_layout.mk
 include eco/track.mk
 include ci.mk
@@ -93,28 +94,31 @@ macro-row-test:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# Every released level, in two chains side by side, each with its log in
+# Every released level, in three chains side by side, each with its log in
 # build/: release 1.0 to GDS, then the sign-off of cpr beside the leakage
 # ECO, its views, the sign-off of cpr_eco and the reports of both databases;
-# and release 1.1 through its whole flow, leakage ECO, views and sign-off.
-# Detailed routes and sign-off runs take up to 26 GB each, so they hold
-# MEMORY_LOCK and run one at a time. The target fails if any step fails.
-# Each release also has a target of its own; release 1.2's is not part of
-# this target until its ECO stage ends clean.
+# and releases 1.1 and 1.3, each through its whole flow, leakage ECO, views
+# and sign-off. Detailed routes and sign-off runs take up to 26 GB each, so
+# they hold MEMORY_LOCK and run one at a time. The target fails if any step
+# fails. Each release also has a target of its own. Release 1.2 was never
+# released and is not built.
 SIGNOFF_ARGS ?=
 signoff:
 	mkdir -p build
 	status=0; \
 	$(MAKE) signoff-release-1.0 > build/signoff-1.0.log 2>&1 & first=$$!; \
 	$(MAKE) acq-signoff > build/signoff-cpr_acq.log 2>&1 & second=$$!; \
+	$(MAKE) fix-signoff > build/signoff-cpr_fix.log 2>&1 & third=$$!; \
 	wait $$first || { status=1; echo "signoff: release 1.0 failed, see build/signoff-1.0.log"; }; \
 	wait $$second || { status=1; echo "signoff: release 1.1 failed, see build/signoff-cpr_acq.log"; }; \
-	grep -h "^SIGNOFF" build/signoff-cpr.log build/signoff-cpr_eco.log build/signoff-cpr_acq.log; \
+	wait $$third || { status=1; echo "signoff: release 1.3 failed, see build/signoff-cpr_fix.log"; }; \
+	grep -h "^SIGNOFF" build/signoff-cpr.log build/signoff-cpr_eco.log build/signoff-cpr_acq.log \
+		build/signoff-cpr_fix.log; \
 	exit $$status
 
 signoff-release-1.1: acq-signoff
 
-signoff-release-1.2: track-signoff
+signoff-release-1.3: fix-signoff
 
 signoff-release-1.0: final
 	status=0; \
@@ -138,8 +142,8 @@ signoff-checks:
 record:
 	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) --record
 
-ci: pilot-map vt-mix-test macro-row-test check-floorplan-test fourstate-test fourstate acq-fourstate track-fourstate \
-	bench acq-bench track-function ci-global-place ci-place vt-mix early scan-shift scan-shift-test
+ci: pilot-map vt-mix-test macro-row-test check-floorplan-test fourstate-test fourstate acq-fourstate fix-fourstate \
+	bench acq-bench fix-function ci-global-place ci-place vt-mix early scan-shift scan-shift-test
 
 clean:
 	rm -rf build/flow build/signoff build/fourstate build/fourstate-fault build/scan-shift

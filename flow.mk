@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final eco place-report ci-place check-floorplan check-floorplan-test netlists
+.PHONY: synth floorplan place cts route final eco place-report image ci-place check-floorplan check-floorplan-test netlists
 
 synth:
 	$(ORFS) synth
@@ -95,6 +95,13 @@ place-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/image.tcl RUN_LOG_NAME_STEM=3_image \
 		CPR_IMAGE_DB=$(FLOW_RESULTS)/3_place.odb CPR_IMAGE=$(FLOW_RESULTS)/3_place.png
 
+# A picture of any database of the work folder (IMAGE_DB), for runs/
+IMAGE_DB ?= $(FLOW_RESULTS)/6_final.odb
+IMAGE ?= $(basename $(IMAGE_DB)).png
+image:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/image.tcl RUN_LOG_NAME_STEM=6_image \
+		CPR_IMAGE_DB=$(IMAGE_DB) CPR_IMAGE=$(IMAGE)
+
 # Through global placement, then the constraint, macro and supply checks in
 # each mode and the floorplan check
 ci-place: $(FLOW_RESULTS)/1_synth.sdc
@@ -107,10 +114,10 @@ ci-place: $(FLOW_RESULTS)/1_synth.sdc
 	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk || status=1; \
 	exit $$status
 
-# Release 1.1 keeps the outline frozen with release 1.0's RTL (the same
+# Releases 1.1 and 1.3 keep the outline frozen with release 1.0's RTL (the same
 # figures as CPR_CORE_SIZE in flow/config.mk), in place of the 54% target
 FROZEN_CORE = 214.272 107.460
-FLOORPLAN_ARGS = $(if $(filter 1.1,$(CPR_RELEASE)),--frozen-core $(FROZEN_CORE))
+FLOORPLAN_ARGS = $(if $(filter 1.1 1.3,$(CPR_RELEASE)),--frozen-core $(FROZEN_CORE))
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk $(FLOORPLAN_ARGS)

@@ -28,6 +28,12 @@ ifeq ($(CPR_RELEASE),1.2)
 export VERILOG_FILES = $(addprefix $(CPR_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CPR_ROOT)/design_track.json))
 export CPR_CORE_SIZE = 214.272 107.460
 endif
+# Release 1.3 is release 1.1 with its port-level defects mended, built
+# through the whole flow from its design file at the same outline
+ifeq ($(CPR_RELEASE),1.3)
+export VERILOG_FILES = $(addprefix $(CPR_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CPR_ROOT)/design_fix.json))
+export CPR_CORE_SIZE = 214.272 107.460
+endif
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(CPR_CONSTRAINTS_DIR)/flow.sdc
 export CPR_SDC = $(SDC_FILE)

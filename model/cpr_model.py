@@ -230,16 +230,23 @@ class Core:
     selects release 1.1: the acquisition detector until sequence lock, the
     carrier mean over locked columns only, and F loaded at enable. tracking
     selects release 1.2 on top of it: an acquiring column takes the next F of
-    the lowest locked column every cycle. acquiring_in_mean puts acquiring
-    columns back into the carrier mean, for the acquisition study only."""
+    the lowest locked column every cycle. fix selects release 1.3 on top of
+    release 1.1: while no kept column is locked the enable load takes F from
+    the lowest kept column, and at wo = 7 every enabled column steps its F
+    from one column's F. acquiring_in_mean puts acquiring columns back into
+    the carrier mean, for the acquisition study only."""
 
-    def __init__(self, freeze_from=None, acquisition=False, acquiring_in_mean=False, tracking=False):
-        if tracking and not acquisition:
-            raise ValueError("tracking needs the acquisition detector of release 1.1")
+    def __init__(self, freeze_from=None, acquisition=False, acquiring_in_mean=False, tracking=False,
+                 fix=False):
+        if (tracking or fix) and not acquisition:
+            raise ValueError("tracking and release 1.3 need the acquisition detector of release 1.1")
+        if tracking and fix:
+            raise ValueError("release 1.3 is built on release 1.1, without tracking")
         self.freeze_from = freeze_from
         self.acquisition = acquisition
         self.acquiring_in_mean = acquiring_in_mean
         self.tracking = tracking
+        self.fix = fix
         self.reset(0)
 
     def reset(self, first_cycle):
@@ -259,6 +266,8 @@ class Core:
         self.s9 = (-1, [False] * 8, [0] * 8, [0] * 8)
         self.theta = [0] * 8
         self.freq = [0] * 8
+        self.follow_first = None
+        self.follow = [False] * 8
         self.phasor = [(63, 0)] * 8
         self.timing_freq = 0
         self.tau = 0
@@ -300,7 +309,24 @@ class Core:
         for j in range(8):
             if (self.cfg.enable >> j) & 1 and (pending >> j) & 1 and locked[j]:
                 return j
+        if self.fix:
+            for j in range(8):
+                if (self.cfg.enable >> j) & 1 and (pending >> j) & 1:
+                    return j
         return None
+
+    def follow_choice(self, enable, wo, locked):
+        """Release 1.3: the follow source and the followers of the next cycle,
+        from the configuration of the next cycle. At wo = 7 every enabled
+        column steps its F from the F of the lowest enabled locked column, or
+        while none is locked, of the lowest enabled column."""
+        if not self.fix:
+            return None, [False] * 8
+        enabled = [bool((enable >> j) & 1) for j in range(8)]
+        first = next((j for j in range(8) if enabled[j] and locked[j]), None)
+        if first is None:
+            first = next((j for j in range(8) if enabled[j]), None)
+        return first, [enabled[j] and wo == 7 for j in range(8)]
 
     def tracking_source(self, pending_enable=None):
         """Release 1.2: the lowest tracking source, a column enabled in the sets
@@ -325,7 +351,8 @@ class Core:
         n9, ev, _, weighted_f = self.s9
         if self.freeze_from is not None and n9 >= self.freeze_from:
             ev = [False] * 8
-        return [sat24(self.freq[s] - (weighted_f[s] << self.cfg.ki)) if ev[s] else self.freq[s]
+        base = [self.freq[self.follow_first] if self.follow[s] else self.freq[s] for s in range(8)]
+        return [sat24(base[s] - (weighted_f[s] << self.cfg.ki)) if ev[s] else base[s]
                 for s in range(8)]
 
     def next_frequencies(self, pending_enable=None):
@@ -466,7 +493,10 @@ class Core:
             if track[s]:
                 new_freq[s] = new_freq[track_source]
 
+        follow_first, follow = self.follow_choice(new_cfg.enable, new_cfg.wo, locked)
+
         # commit
+        self.follow_first, self.follow = follow_first, follow
         self.s0 = Stage(bool(valid), bool(valid and pilot), new_cfg.enable, k, list(lanes))
         self.s1, self.s2, self.s3 = new_s1, new_s2, new_s3
         self.loop_pipe = [new_s4, self.loop_pipe[0]]

@@ -55,7 +55,12 @@ module cpr_tb;
   logic [255:0] reference [MaxReference];
   logic [31:0]  gate_case [MaxGateChanges];
 
+  // A run replays one case, or several one after the other from +test=A,B
+  string tests [$];
   string test_name = "workload";
+  int    case_index = 0;
+  longint case_start_ps = 0;
+  longint watchdog_ps = 0;
   real   period_ns = 0.888889;
   int    cycles = 0;
   int    ring_cycles = 0;
@@ -70,8 +75,14 @@ module cpr_tb;
   bit    ring_done = 1'b0;
 
   int    errors = 0;
+  int    case_errors = 0;
+  int    report_limit = ReportLimit;
   int    valid_outputs = 0;
   int    departure = -1;
+
+  // Lanes that are not 0 while sym_out_valid is 0, checked in every cycle
+  // from the seventh on where a case's .info asks for it
+  bit    quiet_lanes = 1'b0;
 
   // Acquisitions timed from the ports: the pilots driven since the enabling
   // pilot, counted at the first LOCK read response up to the acquisition's
@@ -96,9 +107,33 @@ module cpr_tb;
   function automatic void mismatch(string where, int cycle, string what, logic [255:0] want,
                                    logic [255:0] got);
     errors++;
-    if (errors <= ReportLimit)
+    if (errors <= report_limit)
       $display("MISMATCH %s cycle %0d %s: expected %h, got %h", where, cycle, what, want, got);
   endfunction
+
+  task automatic clear_case();
+    cycles = 0;
+    ring_cycles = 0;
+    throughput_first = -1;
+    throughput_last = -1;
+    step_input_cycle = -1;
+    reference_first = -1;
+    reference_count = 0;
+    gate_changes = 0;
+    quiet_lanes = 1'b0;
+    acquisitions = 0;
+    acquisition_columns_given = 0;
+    acquisition_ends_given = 0;
+    acquisition_next = 0;
+    acquisition = -1;
+    pilots_since_enable = 0;
+    gate_next = 0;
+    column_stopped = '0;
+    valid_outputs = 0;
+    departure = -1;
+    core_done = 1'b0;
+    ring_done = 1'b0;
+  endtask
 
   task automatic read_info(string path);
     int    fd;
@@ -121,6 +156,7 @@ module cpr_tb;
         "reference_first":  reference_first = value;
         "reference_count":  reference_count = value;
         "gate_changes":     gate_changes = value;
+        "quiet_lanes":      quiet_lanes = value != 0;
         "acquisition_enable": begin
           if (acquisitions < MaxAcquisitions)
             acquisition_enable[acquisitions] = value;
@@ -153,10 +189,10 @@ module cpr_tb;
         acquisition_pilots[k][s] = -1;
   endtask
 
-  initial begin
+  task automatic load_case(string name);
     string base;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("period_ns=%f", period_ns));
+    test_name = name;
+    clear_case();
     base = {"tests/cases/", test_name};
     read_info({base, ".info"});
     $readmemh({base, ".stim.hex"}, stimulus, 0, cycles - 1);
@@ -167,8 +203,18 @@ module cpr_tb;
     $readmemh({base, ".gates.hex"}, gate_case, 0, gate_changes - 1);
     $display("run %s: %0d core cycles of %0.6f ns, %0d ring cycles", test_name, cycles,
              period_ns, ring_cycles);
-    loaded = 1'b1;
-  end
+  endtask
+
+  function automatic void split_tests(string list);
+    int first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > first)
+          tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
 
   // clocks, the core edges rounded to the ps from the plusarg period
   initial begin
@@ -186,10 +232,11 @@ module cpr_tb;
     forever #2000 ring_clk = ~ring_clk;
   end
 
-  // watchdog
+  // watchdog, moved on at the start of every case
   initial begin
     wait (loaded);
-    #(longint'((cycles + 400) * period_ns * 1000.0) + 64'd40000);
+    while ($time < watchdog_ps)
+      #(watchdog_ps - $time);
     $display("BENCH FAIL: watchdog expired");
     $finish;
   end
@@ -237,6 +284,8 @@ module cpr_tb;
       if (fec_out_data !== fec_want)
         mismatch("core", n, "fec_out_data", fec_want, fec_out_data);
     end
+    if (quiet_lanes && n >= 6 && sym_out_valid === 1'b0 && sym_out_data !== '0)
+      mismatch("core", n, "sym_out_data while sym_out_valid is 0", '0, sym_out_data);
   endtask
 
   task automatic measure(int n);
@@ -273,21 +322,30 @@ module cpr_tb;
     end
   endtask
 
+  // A later case starts on a core falling edge that meets a ring falling
+  // edge, as at time 0 (nine core cycles are two ring cycles)
   initial begin
+    int own_case;
     wait (loaded);
-    drive_core(0);
-    count_pilots(0);
-    follow_gates(0);
-    for (int n = 1; n < cycles; n++) begin
+    forever begin
+      own_case = case_index;
+      while ($time < case_start_ps)
+        @(negedge core_clk);
+      drive_core(0);
+      count_pilots(0);
+      follow_gates(0);
+      for (int n = 1; n < cycles; n++) begin
+        @(negedge core_clk);
+        check_core(n);
+        measure(n);
+        drive_core(n);
+        count_pilots(n);
+        follow_gates(n);
+      end
       @(negedge core_clk);
-      check_core(n);
-      measure(n);
-      drive_core(n);
-      count_pilots(n);
-      follow_gates(n);
+      core_done = 1'b1;
+      wait (case_index != own_case);
     end
-    @(negedge core_clk);
-    core_done = 1'b1;
   end
 
   // ring side, the same scheme on the ring clock
@@ -325,15 +383,22 @@ module cpr_tb;
   endtask
 
   initial begin
+    int own_case;
     wait (loaded);
-    drive_ring(0);
-    for (int r = 1; r < ring_cycles; r++) begin
-      @(negedge ring_clk);
-      check_ring(r);
-      observe_lock();
-      drive_ring(r);
+    forever begin
+      own_case = case_index;
+      while ($time < case_start_ps)
+        @(negedge ring_clk);
+      drive_ring(0);
+      for (int r = 1; r < ring_cycles; r++) begin
+        @(negedge ring_clk);
+        check_ring(r);
+        observe_lock();
+        drive_ring(r);
+      end
+      ring_done = 1'b1;
+      wait (case_index != own_case);
     end
-    ring_done = 1'b1;
   end
 
   // figures and verdict
@@ -370,9 +435,7 @@ module cpr_tb;
     end
   endtask
 
-  initial begin
-    wait (loaded);
-    wait (core_done && ring_done);
+  task automatic judge_case();
     if (throughput_first >= 0)
       $display("FIGURE symbols_per_cycle %0.3f",
                16.0 * valid_outputs / (throughput_last - throughput_first + 1));
@@ -386,8 +449,33 @@ module cpr_tb;
     end
     if (acquisitions > 0)
       judge_acquisitions();
-    if (errors > ReportLimit)
-      $display("%0d mismatches in all, the first %0d shown", errors, ReportLimit);
+    if (tests.size() > 1)
+      $display("run %s: %0d mismatches", test_name, errors - case_errors);
+    case_errors = errors;
+  endtask
+
+  initial begin
+    string list;
+    if ($value$plusargs("test=%s", list))
+      split_tests(list);
+    if (tests.size() == 0)
+      tests.push_back(test_name);
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("report_limit=%d", report_limit));
+    for (int k = 0; k < tests.size(); k++) begin
+      if (k > 0)
+        case_start_ps = 64'd8000 * (($time + 64'd16000) / 64'd8000);
+      load_case(tests[k]);
+      watchdog_ps = case_start_ps + longint'((cycles + 400) * period_ns * 1000.0) + 64'd40000;
+      if (k == 0)
+        loaded = 1'b1;
+      else
+        case_index = k;
+      wait (core_done && ring_done);
+      judge_case();
+    end
+    if (errors > report_limit)
+      $display("%0d mismatches in all, the first %0d shown", errors, report_limit);
     if (errors == 0)
       $display("BENCH PASS");
     else

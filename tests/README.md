@@ -26,7 +26,14 @@ The core clock period comes from `+period_ns` (0.888889 by default), and the
 ring clock runs at 4 ns with its edges 222 ps away from the core edges. The
 bench checks every output in every core or ring cycle, except where the model
 marks a value as not fixed by the specification. It prints `BENCH PASS` or
-`BENCH FAIL` last.
+`BENCH FAIL` last, after the first 20 mismatches (`+report_limit=N` for
+more).
+
+Several cases given as `+test=A,B` run one after the other in one
+simulation, because sign-off allows a bench twelve runs. Each later case
+starts at the next multiple of 8 ns that is at least 8 ns away, where the
+ring clock meets the core clock as at time 0 (nine core cycles are two ring
+cycles), and begins with both resets low, as every case does.
 
 ## Runs
 
@@ -143,6 +150,59 @@ tracks in the first cycle after the core reset; the layout's false paths
 into the tracked-frequency mux rest on these (`flow/constraints/track.sdc`),
 and `tests/faults/track_source_in_enable_load.patch` makes the first fire.
 
+## Release 1.3 runs
+
+Release 1.3 has its own cases in `tests/cases/fix/`, computed with
+`Core(acquisition=True, fix=True)`, and runs them with `+test=fix/NAME` on
+the RTL that `make fix-rtl` writes to `build/rtl-fix`:
+
+    python3 model/scenarios.py --release 1.3
+
+They are release 1.1's twelve runs on the model of release 1.3, and one run
+more for each of the four port-level faults that release 1.3 mends.
+`design_fix.json` runs these four in one bench run, and `ring_reset` with
+`ring` in another.
+
+| run | core cycles | what it covers |
+| --- | --- | --- |
+| `reset_lanes` | 2809 | `ENABLE` = 0xff locked with `sym_in_valid` 1 in every cycle, then core resets of 5 and 40 cycles, each ending two cycles after a pilot; every lane must be 0 from the third cycle of the reset, where `sym_out_valid` falls, and its `.info` has the bench check in every cycle that no lane is other than 0 while `sym_out_valid` is 0 |
+| `short_reset` | 4591 | `ENABLE` = 0xff in traffic, then core resets of exactly 4 core cycles at each of the nine phases of the core clock against `ring_clk` (input cycle modulo 9), with `STATUS` read in every ring cycle from the start of each; bit 0 must read 0, and the set must come back so that the lanes carry all eight subcarriers again |
+| `acquiring_enable` | 4865 | `ENABLE` = 0x08 from power-up at -0.3 degrees per symbol with the workload's noise and walk; subcarrier 3 locks at pilot 9, its far end restarts its sequence at pilot 33, it drops lock at pilot 40, and `ENABLE` = 0x0C is written in the next frame; both lock within 8 pilots of the enable (`FIGURE acquisition_pilots 8`, held to 20) |
+| `weight_switch` | 8781 | `WEIGHT` = 0x0010 and `ENABLE` = 0xff at +0.3 degrees per symbol, all eight locked, `CARRIER_GAIN` = 0x52 and a counter clear, and `WEIGHT` = 0x0070 40 frames after the lock; lock, symbols and zero counters kept for 64 pilots, with `LOCK` read every 8 pilots |
+
+A core reset of 4 cycles lasts 3.56 ns, less than a ring period, so whether
+the ring side's synchronizer catches the core's ready bit depends on where
+the reset falls against `ring_clk`. In the bench nine core cycles are two
+ring cycles, so `short_reset` meets every phase that the bench has. The
+model takes the ready bit as 0 from the first edge of the synchronized reset
+until 12 core cycles after it falls, and checks bit 0 only in reads taken at
+a ring edge X where that bit was 0 both 4 ns and 8 ns earlier. That leaves
+two or three reads after each reset, and the rest of bit 0 unchecked near
+it.
+
+`weight_switch` sets `ki` = 5. At the reset gains the own term leaves
+release 1.1's eight F only a few tens of units apart when it goes off, and
+its columns turn apart by the 17 degrees at which pilots no longer slice as
+outer points too slowly for a bench run. At `ki` = 5 each column's own
+error moves its F 16 times as far, the eight F of release 1.1 lie 766 units
+apart at the switch, and the model of release 1.1 loses subcarrier 7 at the
+29th pilot after it.
+The generator runs release 1.1's model beside each of `acquiring_enable` and
+`weight_switch` and refuses a case in which it keeps every lock; in
+`acquiring_enable` it leaves subcarriers 2 and 3 unlocked.
+
+`make fix-defects-on-1.1` runs the four cases on release 1.1's RTL
+(`design_acq.json`), built with Verilator as sign-off builds the bench, and
+passes only if every one fails on a mismatch. It prints the first mismatch
+of each kind. On release 1.1 they fail as follows:
+
+| run | first mismatches on release 1.1 |
+| --- | --- |
+| `reset_lanes` | lanes not 0 in the third cycle of both resets, while `sym_out_valid` is 0 (34 mismatches) |
+| `short_reset` | the reset at phase 0 goes unseen: `STATUS` bit 0 reads 1 where 0 is due, and `tcorr_data` and the lanes stay 0 until the next reset; at the other phases bit 0 reads 0 too briefly (21 `STATUS` reads in all) |
+| `acquiring_enable` | neither subcarrier shows lock (`LOCK` reads 0x0000), and `tcorr_data` and the lanes depart 120 and 241 cycles after the enabling pilot |
+| `weight_switch` | `tcorr_data` departs 17 cycles after the pilot that applies the switch and the lanes 138 cycles after it, and `LOCK` reads 0x007f at the 32nd pilot after it, then 0x00f7, 0x00eb and, at the end, 0x00fd |
+
 ## Column clock check
 
 No port shows whether a disabled column's clock is stopped, because a column
@@ -193,6 +253,9 @@ pilots, and the replay then checks the pilots of the run itself.
 | `NAME.info` | setting | cycle counts and the measurement windows of the figures |
 | `phase_step.reference.hex` | core cycle | `sym_out_data` with the carrier loop frozen from the step symbol on |
 | `NAME.gates.hex` | change | first core cycle (24 bits), columns whose clock gate is closed from then on (8 bits) |
+
+A `.info` file with `quiet_lanes 1` has the bench check, from the seventh
+core cycle on, that every lane is 0 whenever `sym_out_valid` is 0.
 
 The `.info` file of `acquisition_sweep` also gives, for each timed
 acquisition, the input cycle of the enabling pilot (`acquisition_enable`),
