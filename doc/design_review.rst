@@ -229,14 +229,17 @@ bench runs on release 1.1's cases in ``tests/cases/acq``.
        slew and port skew; scan shift on its database (``runs/acq.rst``)
 
 
-Release 1.2
+Release 1.3
 -----------
 
-Rows R18 to R22 belong to release 1.2, in which an acquiring column takes
-the next F of the first locked column every cycle. The model runs are in
-``runs/acquisition.rst`` (``acq-study-3`` to ``acq-study-8``), the layout
-runs in ``runs/track.rst``. Test names with ``track/`` are bench runs on
-release 1.2's cases in ``tests/cases/track``.
+Rows R23 to R26 belong to release 1.3, which mends four faults at the
+ports of release 1.1. Each was seen in simulation of release 1.1's RTL
+against the port rules with legal inputs; releases 1.0 and 1.1, which carry
+them, are withdrawn (release 1.0 carries R23, R24 and R26). Test names with
+``fix/`` are bench runs on release 1.3's cases in ``tests/cases/fix``, and
+``make fix-defects-on-1.1`` runs each of them on release 1.1's RTL, where
+each must fail. The model runs are in ``runs/acquisition.rst``. Rows R18
+to R22 belonged to release 1.2, which was withdrawn before it was released.
 
 .. list-table::
    :header-rows: 1
@@ -247,58 +250,45 @@ release 1.2's cases in ``tests/cases/track``.
      - severity
      - fix
      - test or run
-   * - R18
-     - A column that locks while it follows the source keeps F one
-       integral step off the source's, and at the common-only weighting
-       nothing closes the gap, so it drifts toward a slip after some 130
-       pilots.
+   * - R23
+     - In the first cycle of a core reset, ``sym_out_valid`` is 0 while
+       the lanes of every enabled subcarrier still carry symbols, against
+       the rule that the lanes are 0 whenever the valid is.
+     - low
+     - The column's output register is cleared by the core reset.
+     - ``fix/reset_lanes`` (resets of 5 and 40 cycles with traffic, every
+       lane checked against 0 whenever ``sym_out_valid`` is 0)
+   * - R24
+     - A core reset of the minimum 4 cycles is shorter than a ring period,
+       so the ring side's synchronizer can miss it. The configuration is
+       then never delivered again, and the core runs with every subcarrier
+       disabled.
      - high
-     - The tracked column takes the source's next F at its own register
-       input, so its F equals the source's in every cycle while it tracks,
-       and both step by their own terms afterwards.
-     - ``track/column_drift_offset`` (the common-only enable at 3.6
-       degrees per symbol, F equal to the source's in the model every cycle
-       for 1,000 pilots); ``acq-study-5``, 30 of 30 runs held with F equal;
-       ``acq-study-6`` catches a rule one step off in 22 of 30 runs
-   * - R19
-     - A select built from the slip correctors' lock registers loads the
-       nets of the two path groups with 2 ps of setup slack.
+     - The core's ready bit stays 0 for 12 core cycles after the reset, so
+       every legal reset is seen. The set is held in the core within 7 ring
+       cycles of the end of the reset.
+     - ``fix/short_reset`` (a 4-cycle reset at each of the nine core
+       phases against ``ring_clk``); ``scripts/reset_delivery.py`` (540
+       resets of 4 to 8 cycles, none missed)
+   * - R25
+     - A subcarrier enabled while every enabled one is acquiring loads
+       F = 0 beside one that has learned the offset. The carrier mean moves
+       both alike, the gap never closes, and neither locks.
      - high
-     - Tracking takes its own source set from the loop engine's S7 masks
-       and the enables in force and pending; the enable load keeps its
-       lock-based source untouched. Every net that gains a pin is routed
-       again and timed on extracted wires.
-     - ``track-place-1`` to ``track-place-4`` and the ECO stage's timing in
-       ``runs/track.rst``; the changed-logic groups of ``eco/report.tcl``
-       in ``runs/eco.rst``
-   * - R20
-     - The hold ECO's stage repairs hold over the whole die and moves start
-       cells, against ``[frozen]`` placement.
+     - While no kept column is locked, the enable load takes F from the
+       lowest column enabled in both sets, so that the acquiring columns
+       share one F as at power-up.
+     - ``fix/acquiring_enable``; the model runs of the four sequences in
+       ``runs/acquisition.rst``
+   * - R26
+     - After ``WEIGHT`` is written to the common-only weighting while the
+       subcarriers are locked, their F differ by what their own terms
+       taught them. Nothing brings them together, so columns drift apart,
+       deliver wrongly sliced symbols and lose lock.
      - high
-     - A stage of its own (``make track-eco``, ``eco/track.tcl``): start
-       cells stay, the patch's cells go on free sites beside their loads,
-       only the fill under them is taken out and named in the exception,
-       hold is only checked, and setup is mended by threshold swaps on the
-       failing changed paths.
-     - the stage's record in ``runs/track.rst``; ``[frozen]`` of
-       ``cpr_track``
-   * - R21
-     - Nets rerouted by the ECO route are not timed after it, and a round
-       takes hours.
-     - medium
-     - The stage routes the changed nets only, judges its markers against
-       the router's checker on the start database, extracts after the
-       route and times every path, with 15 threads under the memory lock.
-     - the stage's record with its time and rerouted nets
-       (``runs/track.rst``)
-   * - R22
-     - A pending disable of the last locked column empties the source set
-       while a select built from other signals still holds, so an acquiring
-       column is loaded with F = 0.
-     - medium
-     - Select and data of the tracking load come from the one source set,
-       which follows the pending enables.
-     - ``track/column_drift_offset`` (ENABLE written 0x02 while column 1
-       acquires, F kept); ``acq-study-5`` (worst 11 pilots); ``acq-study-6``
-       (a select from the enables in force alone loads F = 0 and 0 of 60
-       runs lock)
+     - At ``wo`` = 7 every enabled column steps its F from the F of the
+       lowest enabled locked column (or the lowest enabled one while none
+       is locked), so all hold one F.
+     - ``fix/weight_switch`` (the switch at a raised integral gain, lock,
+       symbols and counters held for 64 pilots); the model runs of 1,000
+       pilots in ``runs/acquisition.rst``

@@ -6,7 +6,8 @@ symbols runs on ``core_clk`` (1.125 GHz). The register ring runs on
 ``ring_clk`` (250 MHz), which has no phase relation to the core clock. This
 document gives what is seen at the ports and in the ring registers, with
 enough detail to verify the block from the outside. The algorithm behind the
-symbol ports is in the specification (``doc/specification.rst``).
+symbol ports is in the specification (``doc/specification.rst``). Both
+describe release 1.3 (level ``cpr_fix``).
 
 Cycle numbering
 ---------------
@@ -195,7 +196,8 @@ enabled one shows zeros until its first symbols have passed the delay line.
 
 ``tcorr_data`` carries the timing loop's phase in every cycle. It changes
 only on cycles in which the timing loop takes a valid error. ``tcorr_valid``
-is 0 while the core is in reset and 1 otherwise.
+is 0 while the core is in reset and 1 otherwise (see Core reset alone for
+the cycles).
 
 Pass-through
 ~~~~~~~~~~~~
@@ -276,9 +278,8 @@ Registers
      - RW
      - 0x0010
      - bits 2:0 common weight ``wc``, bits 6:4 own weight ``wo`` (7 =
-       off); in release 1.1 keep ``wo`` below 7 while a subcarrier is
-       enabled beside locked ones at a large carrier offset (see the
-       specification's carrier acquisition)
+       off, and then all enabled subcarriers share one F, see the
+       specification's carrier loops)
    * - 0x04
      - ``TIMING_GAIN``
      - RW
@@ -293,15 +294,19 @@ Registers
      - ``STATUS``
      - RO
      - 0x0000
-     - bit 0 core out of reset, bit 1 configuration delivered, bit 2
-       transfer in progress
+     - * bit 0, core out of reset
+       * bit 1, configuration delivered, 1 when a transfer has ended since
+         the last ring reset and the last core reset, and none is in
+         progress or waiting
+       * bit 2, transfer in progress or waiting, falls at most 16 ring
+         cycles after the last write while the core stays out of reset
    * - 0x07
      - ``LOCK``
      - RO
      - 0x0000
-     - bits 7:0, sequence lock of each subcarrier (from the snapshot); in
-       release 1.1 an enabled subcarrier whose bit is 0 is acquiring with
-       the diagonal points
+     - bits 7:0, sequence lock of each subcarrier (from the snapshot); an
+       enabled subcarrier whose bit is 0 is acquiring with the diagonal
+       points
    * - 0x10 + *s*
      - ``SLIP_COUNT[s]``
      - RO
@@ -322,11 +327,15 @@ Configuration delivery
 The registers ``ENABLE``, ``CARRIER_GAIN``, ``WEIGHT`` and
 ``TIMING_GAIN`` live on the ring side. Every write to one of them (and every
 write of 1 to ``COMMAND`` bit 0) starts a transfer of the whole set to the
-core. A transfer also starts when the ring side sees the core leave reset, so
-the core gets the configuration again after a core reset. A transfer takes at
-most 8 ring cycles from the write's request entering the node to the set
-being held in the core. A write during a transfer starts another one after it.
-``STATUS`` bit 2 is 1 while a transfer is in progress or waiting.
+core. A transfer also starts when the ring side sees the core leave reset,
+which it does after every legal core reset (see Core reset alone), so the
+core gets the configuration again. Within 7 ring cycles of the end
+of a core reset the set is held in the core, and within 13 ring
+cycles ``STATUS`` bit 2 reads 0 again. A transfer takes at most 8 ring
+cycles from the write's request entering the node to the set being held in
+the core. A write during a transfer starts another one after it, and its set
+is held in the core at most 16 ring cycles after its request entered the
+node. ``STATUS`` bit 2 is 1 while a transfer is in progress or waiting.
 
 The core does not use a delivered set at once. It applies the set in the
 cycle after the next valid pilot leaves its input register, so that the new
@@ -394,14 +403,21 @@ Core reset alone
 Every core register is reset, every subcarrier column included (their clock
 gates are held open during the reset). The core returns with all subcarriers
 disabled, the default gains and weights, zero counters and no sequence
-lock. ``sym_out_valid`` and ``fec_out_valid`` are 0 from the cycle in which
-the synchronized reset takes effect until valid input has passed through
-again. ``tcorr_valid`` is 0 during the reset. Input symbols and pass-through
-words presented during the reset are lost. The ring side keeps its
-registers, sees ``STATUS`` bit 0 fall, and delivers its configuration again
-once the core is out of reset. If ``core_rst_n`` is first seen high in cycle
-*m*, the synchronized reset falls in cycle *m* + 2, and the input of cycle
-*m* + 2 is the first that the core takes.
+lock. If ``core_rst_n`` is first seen low in cycle *a*, the synchronized
+reset rises in cycle *a* + 2, and ``sym_out_valid``, ``fec_out_valid``,
+``tcorr_valid`` and ``tcorr_data`` are 0 from cycle *a* + 3. If
+``core_rst_n`` is first seen high in cycle *m*, the synchronized reset falls
+in cycle *m* + 2, and the input of cycle *m* + 2 is the first that the core
+takes. ``tcorr_valid`` is 1 again from cycle *m* + 3. ``sym_out_valid`` and
+``fec_out_valid`` stay 0 until valid input has passed through again. Input
+symbols and pass-through words presented during the reset are lost. The ring
+side keeps its registers, sees ``STATUS`` bit 0 fall, and delivers its
+configuration again once the core is out of reset. The core's ready bit,
+which the ring side synchronizes on ``ring_clk``, is 0 from cycle *a* + 3 to
+cycle *m* + 14, so it stays 0 for 12 core cycles longer than the
+synchronized reset and the ring side sees every legal core reset. In
+releases 1.0 and 1.1 the ready bit is 0 only during the reset, and the ring
+side can miss a reset of 4 core cycles.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -411,6 +427,6 @@ as listed above. The core is not disturbed. It keeps its last configuration
 and traffic goes on with it, until the next write after the ring reset starts
 a transfer of the whole register set, reset values included. Until then the
 configuration registers read their reset values, which may differ from what
-the core uses, and ``STATUS`` bit 1 reads 0. No transfer starts from the
-ring reset itself. The counters read 0 until the first snapshot after the
-reset.
+the core uses. ``STATUS`` bit 1 reads 0 until a transfer has ended. No
+transfer starts from the ring reset itself. The counters read 0 until the
+first snapshot after the reset, at most 16 ring cycles after it ends.

@@ -22,15 +22,14 @@ sign-off run (``signoff-2`` in ``runs/``). From then on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
 commit.
 
-Release 1.1 is release 1.0 with carrier acquisition from any phase. Its RTL
-is in ``rtl/acq`` and its reason is the acquisition study
-(``runs/acquisition.rst``). Release 1.2 is release 1.1 in which an acquiring
-column's frequency follows a locked column's in every cycle. Its RTL is
-release 1.1's with the patch ``eco/track.patch`` (level ``cpr_track``,
-``design_track.json``), and its reason is the same study. This document
-covers the three levels. Text marked as release 1.1 also holds for release
-1.2 unless it says otherwise, text that belongs to release 1.2 alone says
-so, and everything else holds for all three.
+This document describes release 1.3 (level ``cpr_fix``), the release that
+the chip uses. It is release 1.1 (``rtl/acq`` with the unchanged units of
+``rtl/``, ``design_acq.json``) with the patch ``eco/fix.patch``, which
+``make fix-rtl`` applies to copies in ``build/rtl-fix``
+(``design_fix.json``). Release 1.1 added carrier acquisition from any phase
+to release 1.0, for the reason in the acquisition study
+(``runs/acquisition.rst``). Releases 1.0 and 1.1 are withdrawn. Where they
+differ from release 1.3, one sentence says so.
 
 Units
 -----
@@ -53,12 +52,12 @@ Units
    * - detector
      - ``cpr_detector``
      - 16
-     - 16QAM slicer, phase error, Mueller-Muller timing error; in release
-       1.1 also the acquisition error
+     - 16QAM slicer, phase error, Mueller-Muller timing error, acquisition
+       error
    * - radius class
      - ``cpr_radius_class``
      - 16
-     - release 1.1 only: diagonal-point flag of the input symbol
+     - diagonal-point flag of the input symbol
    * - loop engine
      - ``cpr_loop_engine``
      - 1
@@ -120,16 +119,14 @@ presented at the input in cycle *n* is in stage S*k* in cycle *n* + 1 + *k*.
      - ``sym_in_*`` as captured
    * - S1
      - derotator
-     - the four partial products of each lane; in release 1.1 also the
-       lane's radius flag
+     - the four partial products of each lane, the lane's radius flag
    * - S2
      - derotator
-     - derotated symbol *y* of each lane; in release 1.1 also the lane's
-       radius flag
+     - derotated symbol *y* of each lane, the lane's radius flag
    * - S3
      - detector
-     - phase error *e* and timing error *t* of each lane; pilot decision;
-       in release 1.1 also the acquiring flag ``a_s`` of each subcarrier
+     - phase error *e* and timing error *t* of each lane, pilot decision,
+       acquiring flag ``a_s`` of each subcarrier
    * - S4
      - loop engine
      - masked per-subcarrier sums ``own_s`` and ``tpair_s``, lane count
@@ -138,7 +135,7 @@ presented at the input in cycle *n* is in stage S*k* in cycle *n* + 1 + *k*.
      - partial sums
    * - S6
      - loop engine
-     - totals ``sum_e``, ``sum_t``, lane count *n*
+     - totals ``sum_c``, ``sum_t`` and their lane counts
    * - S7
      - loop engine
      - products with the reciprocal ``R[n]``
@@ -161,9 +158,8 @@ A symbol in the input register in cycle *t* changes ``theta_s`` in cycle
 cycles, one less than the 12 that the laser linewidth budget allows. The
 extra stage S8 was added so that the reciprocal multiply and the weighting
 each have a cycle of their own. The bench measures the figure
-``carrier_loop_cycles`` from the ports. Release 1.1 keeps the loop at 11
-cycles and 16 symbols per cycle. Its flags travel in registers beside the
-existing stages.
+``carrier_loop_cycles`` from the ports. The radius and acquiring flags
+travel in registers beside these stages.
 
 Derotator
 ~~~~~~~~~
@@ -190,13 +186,13 @@ valid symbol of the same lane. They are reset to 0 and are updated in every
 cycle in which S2 holds a valid symbol, after *t* has used them. S3 holds *e*
 and *t*, computed in every cycle, valid or not.
 
-Acquisition detector (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Acquisition detector
+~~~~~~~~~~~~~~~~~~~~
 
 The 16QAM error pulls the carrier phase back to a quarter turn only from
 within about 19 degrees, and it has further stable points near 28 and 35
 degrees, where the pilots are no outer points and the column never locks.
-In release 1.1 a subcarrier whose slip corrector is not in sequence lock is
+A subcarrier whose slip corrector is not in sequence lock is therefore
 acquiring (``a_s``), and its detectors use only the eight diagonal points,
 the inner ring (radius 22.6) and the corners (67.9). Their error with sign
 decisions keeps the same sign from 0 to 45 degrees either side of a quarter
@@ -211,7 +207,7 @@ The bounds lie halfway between the rings (middle ring 50.6). The flag is
 registered into S1 beside the partial products and carried to S2 beside the
 derotated symbol, one flag per lane in each stage. The detector then takes
 
-| e = yQ * dI - yI * dQ   (not acquiring, as in release 1.0)
+| e = yQ * dI - yI * dQ   (not acquiring)
 | e = yQ * sI - yI * sQ   (acquiring, lane's S2 flag set)
 | e = 0   (acquiring, flag clear)
 
@@ -232,12 +228,20 @@ symbol is valid and its tag is set (``m_s``):
 
 | own_s = m_s ? e_X + e_Y : 0
 | tpair_s = m_s ? t_X + t_Y : 0
-| sum_e = sum of own_s, sum_t = sum of tpair_s, n = 2 * (number of s with m_s)
+| sum_t = sum of tpair_s, n = 2 * (number of s with m_s)
 
-The mean over the lanes in the sum uses the reciprocal table
+The carrier mean takes the subcarriers of the symbol that are in lock, or
+every enabled subcarrier of the symbol while none of them is. Its sum and
+lane count run over the carrier mask ``c_s``:
+
+| l_s = m_s and not a_s
+| c_s = (any l_s set) ? l_s : m_s
+| sum_c = sum of own_s with c_s set, n_c = 2 * (number of s with c_s)
+
+Both means divide with the reciprocal table
 ``R[n] = floor(4096 / n + 0.5)`` for n = 1 to 16 and ``R[0] = 0``:
 
-| mean = (sum_e * R[n] + 2048) >>> 12
+| mean = (sum_c * R[n_c] + 2048) >>> 12
 | tmean = (sum_t * R[n] + 2048) >>> 12
 
 A plain shift would be no average for 12 or 14 lanes (one subcarrier
@@ -245,41 +249,36 @@ disabled, or six subcarriers fitted), and the loop gains would change with
 the lane count. With the table, ``R[n]`` is 2048, 1024, 683, 512, 410, 341,
 293 and 256 for the even counts that occur.
 
-The weighted error of subcarrier *s* adds the common (laser) term and the
-subcarrier's own term, each with a ring-set power-of-two weight:
-
-| E_s = w(mean, wc) + w(own_s >>> 1, wo),  w(x, c) = (c == 7) ? 0 : x >>> c
-
-``own_s`` and ``m_s`` travel from S4 to S8 beside the sums. ``E_s`` is in S9,
-and is used only when ``m_s`` is set in S9 (``ev_s``).
-
-In release 1.1 the carrier mean takes the subcarriers of the symbol that
-are in lock, or every enabled subcarrier of the symbol while none of them is.
-Its sum and lane count run over the carrier mask ``c_s``:
-
-| l_s = m_s and not a_s
-| c_s = (any l_s set) ? l_s : m_s
-| sum_c = sum of own_s with c_s set, n_c = 2 * (number of s with c_s)
-| mean = (sum_c * R[n_c] + 2048) >>> 12
-
 At power-up every column acquires, so the mean averages their acquisition
 errors and F learns the common carrier offset before the first lock. From
 the first lock on, the mean takes the locked columns only, and an acquiring
-column no longer moves them. ``sum_t``, ``n`` and ``tmean`` stay over every
-``m_s``, as in release 1.0. Each subcarrier has two weighted errors, one for
-the phase step and one for the frequency step:
+column no longer moves them. ``sum_t``, ``n`` and ``tmean`` run over every
+``m_s``.
+
+Each subcarrier has two weighted errors, one for the phase step and one for
+the frequency step. Both add the common (laser) term and the subcarrier's
+own term, each with a ring-set power-of-two weight:
 
 | E_s = w(mean, wc) + w(own_s >>> 1, a_s ? 1 : wo)
 | G_s = w(mean, wc) + (a_s ? 0 : w(own_s >>> 1, wo))
+| w(x, c) = (c == 7) ? 0 : x >>> c
+
+``own_s``, ``m_s`` and ``a_s`` travel from S4 to S8 beside the sums.
+``E_s`` and ``G_s`` are in S9, and are used only when ``m_s`` is set in S9
+(``ev_s``).
 
 An acquiring column thus pulls its phase with its own error at the weight
 shift 1 whatever the ring sets, even with the own term off (wo = 7). Its own
 error stays out of F, so that F moves with the common term alone until
-lock. With wo = 7 nothing would correct an F pulled off during acquisition,
-and the column would drift away from the others once in lock. For a
-subcarrier in lock G_s equals E_s, as in release 1.0. Note that E_s and G_s
-follow ``a_s`` and not ``c_s``, so an acquiring column's own error stays out
-of F also while the mean runs over every column.
+lock. Acquiring columns therefore take equal frequency steps, and columns
+that start from one F keep it until they lock. For a subcarrier in lock G_s
+equals E_s. Note that E_s and G_s follow ``a_s`` and not ``c_s``, so an
+acquiring column's own error stays out of F also while the mean runs over
+every column. At wo = 7, G_s is w(mean, wc) for every column, acquiring or
+locked.
+
+Release 1.0 has no acquiring flag. Its mean runs over every ``m_s``, and
+E_s = G_s = w(mean, wc) + w(own_s >>> 1, wo).
 
 Carrier loops
 ~~~~~~~~~~~~~
@@ -289,10 +288,10 @@ Each subcarrier has a second-order loop with a 16-bit NCO phase
 1/256 of the NCO's least significant bit). In every cycle *k*:
 
 | theta_s(k+1) = theta_s(k) + (v0(k) and tag_s(k) ? F_s(k) >>> 8 : 0) - (ev_s(k) ? E_s(k) <<< kp : 0)
-| F_s(k+1) = ev_s(k) ? sat24(F_s(k) - (E_s(k) <<< ki)) : F_s(k)
+| F_s(k+1) = ev_s(k) ? sat24(B_s(k) - (G_s(k) <<< ki)) : B_s(k)
 
-where v0 and tag_s belong to the symbol in S0 in cycle *k*. Release 1.1
-takes G_s(k) in place of E_s(k) in the update of F_s. The NCO
+where v0 and tag_s belong to the symbol in S0 in cycle *k*, and the base
+B_s(k) is F_s(k) except at the common-only weighting (below). The NCO
 therefore advances by its frequency term once for each valid symbol that
 enters the derotator, and the error corrections apply when they leave the
 loop pipeline. An earlier plan advanced the NCO when errors left the
@@ -305,10 +304,22 @@ The table is a quarter wave of 65 entries, ``T[i] = min(63, floor(64 *
 sin(i * pi / 128) + 0.5))`` for i = 0 to 64. With j = theta[15:8], q =
 j[7:6] and i = j[5:0], ``sin16`` is T[i], T[64 - i], -T[i] and -T[64 - i]
 in quadrants 0 to 3, and ``cos16(theta) = sin16(theta + 0x4000)``. A column
-reset sets theta and F to 0 and the phasor to (63, 0). In release 1.1 the
-column reset at an enable loads F instead (see below), and in release 1.2
-an acquiring column's F can take a locked column's next F (see Frequency
-tracking).
+reset sets theta to 0 and the phasor to (63, 0). It sets F to 0 at a core
+reset and loads it at an enable (see Columns, enable and disable).
+
+At the common-only weighting (wo = 7) every enabled column steps its F from
+the F of one column *f*, the follow source, so B_s(k) = F_f(k). *f* is the
+lowest enabled column in sequence lock, or while none is locked the lowest
+enabled column. The source and the set of followers are chosen a cycle
+ahead and registered: in cycle *k* - 1, from the enables and ``wo`` of the
+``CFG`` of cycle *k* and the lock registers of cycle *k* - 1. A core reset
+and the column's own reset at an enable take precedence. G_s is then the
+common term for every column, so all enabled columns hold one F. Only in
+the cycles after an enable, before the new column's first tagged symbol
+reaches S9, do the steps differ. A column then differs from the source by
+at most one cycle's step, and the difference never builds up, because every
+follower starts from the source's F again in each cycle. Release 1.1
+steps every column from its own F at every weighting.
 
 Timing loop
 ~~~~~~~~~~~
@@ -345,85 +356,35 @@ cycle *k* + 1 with its gate open: the derotators, detectors, slip corrector,
 delay-line pointers and the subcarrier's carrier loop start again from their
 reset values. Its first symbol is the first symbol of the next frame, and it
 joins the sums when that symbol reaches S4, so that no symbol that entered
-before the enable is counted.
+before the enable is counted. The column reset also clears the valid markers
+of the pilot and the symbols before it that are still in the column's S1 and
+S2. They update no detector register, so the first symbol of the next frame
+finds the previous symbol and decisions at 0.
 
-In release 1.1 the newly enabled column's F_s is loaded from the lowest
-column *j* that is enabled in the configuration in force and in the new
-one and is in sequence lock, with F_j as it is in the apply cycle *k*
-(before that cycle's update). Without such a column F_s is 0, as after a
-core reset. A column enabled beside locked ones thus starts at their carrier
-offset, and its phase at 0.
-
-Release 1.2 keeps this load exactly as in release 1.1.
+The newly enabled column's F_s is loaded from the lowest column *j* that
+is enabled in the configuration in force and in the new one and is in
+sequence lock. If none of them is in lock, *j* is the lowest column enabled
+in both sets, and if there is none, F_s is 0, as after a core reset. F_j is
+taken as it is in the apply cycle *k* (before that cycle's update). A column
+enabled beside locked ones thus starts at their carrier offset, one enabled
+beside acquiring ones shares their F as at power-up, and its phase starts
+at 0. Release 1.1 loads F only from a locked column, and otherwise 0.
 
 When a subcarrier is disabled, its gate stays open until the last tagged
 symbol has left S3, and then closes. The gate is also held open through the
-whole core reset, so every column resets. Lock, slip and pilot-error signals
-of a column are masked with the tag of their symbol on the free-running clock,
-so a column whose clock stops with an event register set adds nothing to the
-counters, and its ``LOCK`` bit reads 0.
+whole core reset, so every column resets. Slip and pilot-error signals of
+a column are masked with the tag of their pilot, and its lock flag with its
+enable in ``CFG``, on the free-running clock, so a column whose clock stops
+with an event register set adds nothing to the counters, and its ``LOCK``
+bit reads 0.
 
 The output lanes of subcarrier *s* in cycle *u* are zero unless the
 subcarrier was enabled for every input cycle from *u* - *L* to *u* - 2
 (that is, ``CFG`` enables in cycles *u* - *L* + 1 to *u* - 1). A lane also
-reads zero in every cycle where ``sym_out_valid`` is 0.
-
-Frequency tracking (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In release 1.1 an acquiring column gets a locked column's F only once, at
-its enable. Its first update comes 10 cycles later, and whatever the source
-moved in between stays with it, because an acquiring column's own error
-never enters F. At the common-only weighting that difference is never
-closed (see Carrier acquisition). In release 1.2 an acquiring column takes a
-locked column's F in every cycle instead, until its own lock reaches S7.
-
-Tracking has a source set of its own, built from registers that the loop
-engine already holds. In cycle *k* column *j* is a tracking source when it
-is enabled in ``CFG`` and in the pending set (``en_j``, ``pen_j``, with the
-pending set taken as ``CFG`` while none is pending), and S7 holds a tagged
-symbol of *j* that is not acquiring. ``m7_j`` and ``a7_j`` are the ``m_s``
-and ``a_s`` that travel with the symbol in S7:
-
-| t_j = en_j and pen_j and m7_j and not a7_j
-
-A column *s* tracks in cycle *k* when S7 holds a tagged, acquiring symbol of
-*s* and the set is not empty:
-
-| r_s = m7_s and a7_s and (any t_j set)
-
-Its F register then takes the next value of the lowest source *j* in place
-of its own:
-
-| F_s(k+1) = r_s ? F_j(k+1) : (the update of release 1.1)
-
-The source is enabled in both sets, so it has no column reset, and its next
-F is its own step, sat24(F_j(k) - (G_j(k) <<< ki)) when ``ev_j`` is set and
-F_j(k) otherwise. While a column tracks, its F therefore equals the
-source's bit for bit in every cycle, at every weighting. After its last
-load each column steps with its own G_s. At the common-only weighting (wo =
-7) G_s is w(mean, wc) for every column, acquiring or locked, so both F stay
-equal for as long as both columns are enabled. This must be exact, because
-at that weighting nothing corrects a difference in F, and even a difference
-of one integral step turns the column's phase steadily away from the others
-until it loses lock, as ``acq-study-6`` shows for a rule one step off.
-
-The select and the data come from the one set. A pending write that
-disables the last locked column clears its ``pen_j`` at once, so the set
-empties and the acquiring column keeps its own F instead of loading 0.
-While the set is empty, F moves as in release 1.1, including the power-up
-mean over every enabled column. The set is also empty in a cycle in which
-S7 holds no valid symbol, and tracking resumes with the next one. A column
-whose locked symbols have reached S7 is never loaded, and theta is never
-loaded.
-
-The masks in S7 trail the slip corrector's lock register by a few cycles.
-They are used instead of the lock registers because those registers' paths
-to the detectors have almost no setup slack at SS, and a load that repeats
-every cycle is not hurt by the delay. The enable load keeps its source from
-the lock registers. No register, pipeline stage or top-level port is added,
-the carrier loop stays at 11 cycles and the throughput at 16 symbols per
-cycle.
+reads zero in every cycle where ``sym_out_valid`` is 0. The core reset
+clears the lane registers, so every lane is 0 from the first edge of a core
+reset, the edge that also clears ``sym_out_valid``. Releases 1.0 and 1.1
+clear the lanes one cycle later.
 
 Carrier acquisition
 -------------------
@@ -431,21 +392,18 @@ Carrier acquisition
 A subcarrier acquires when its carrier loop has brought the phase near a
 quarter turn, so that the pilots slice as outer points, and the slip
 corrector has then found the pilot sequence (at the earliest on the 8th
-pilot after the column's reset). Release 1.0 does this from a phase within
-about 18 degrees of a quarter turn. From 21 degrees on, at the reset
-weighting, it locks in no run of ``acq-study-2``, at power-up or after an
-enable.
+pilot after the column's reset). Release 1.0, without the acquisition
+detector, does this only from a phase within about 18 degrees of a quarter
+turn (``acq-study-2``).
 
-Release 1.1 meets the following bound. From any carrier phase, at the
+The block meets the following bound. From any carrier phase, at the
 workload's noise (1.2 per component) and laser walk (0.05 degrees per
 symbol), every enabled subcarrier reaches sequence lock within 20 pilots,
 at power-up within a carrier offset of 0.4 degrees per symbol (1.25 MHz at
 1.125 GBd), and after an enable at any offset that the locked columns
-track, with the limit on the common-only weighting given below. Pilots are
-counted from the column's enable. The bench checks the figure
-``acquisition_pilots`` against 20. In ``acq-study-2`` the worst case within
-these bounds was 17 pilots, at power-up at 0.4 degrees per symbol either
-way.
+track. An enable made while no enabled subcarrier is in lock has the
+power-up bound. Pilots are counted from the column's enable. The bench
+checks the figure ``acquisition_pilots`` against 20.
 
 At power-up the carrier mean runs over every enabled column until the first
 one locks, so F learns the common offset from the acquisition errors. The
@@ -457,52 +415,17 @@ offset, the F of the columns still acquiring can be left short, and the
 proportional path then holds their phase beyond the 17 degrees up to which
 a pilot slices as an outer point. In ``acq-study-2`` one run at -0.8 degrees
 per symbol ended this way, with seven columns 13.6 degrees per frame short
-and 33 to 39 degrees from the quarter turn. After an enable F starts from a
-locked column, and the offset does not matter.
+and 33 to 39 degrees from the quarter turn. A column enabled beside locked
+ones starts from their F, and the offset does not matter.
 
-With the own term off (wo = 7, as in ``WEIGHT`` = 0x0070), a column in
-lock corrects its phase and frequency only with the common term, so a
-difference between its F and the others' stays. A newly enabled column
-takes its first frequency step 10 cycles after the apply cycle, when its
-first error reaches S9, and the source's F keeps moving with the common
-term meanwhile. At 3.6 degrees per
-symbol with ki = 3 the difference came to 1.16 to 1.37 degrees per frame in
-``acq-study-2``, and such a column lost lock again in every run after
-reaching it. The power-up rule of the carrier mean does not help here,
-because the locked columns form the carrier mask. The own weight must
-therefore be on while columns are enabled at a large carrier offset. Watched
-for 1,000 pilots in ``acq-study-5``, the same happened more slowly at 0
-degrees per symbol. There the source moves only with the laser walk before
-the first update, by up to 0.07 degrees per frame, and still 12 of 30
-columns enabled at the common-only weighting lost lock after 306 to 982
-pilots. In release 1.1 the own weight should therefore be on for every
-enable.
-
-Release 1.2 meets a wider bound. From any carrier phase of each
-subcarrier, at the workload's noise and laser walk, every enabled
-subcarrier reaches sequence lock within 24 pilots, at power-up within a
-carrier offset of 0.5 degrees per symbol either way (1.5625 MHz at 1.125
-GBd) at the reset carrier gains, and after an enable at any offset that
-the locked columns track, at every legal weighting. A column enabled at the
-common-only weighting then holds lock with its F equal to the source's bit
-for bit from its lock on. In the study the worst case within these bounds
-was 20 pilots, at power-up at 0.5 degrees per symbol (``acq-study-5`` with
-a common phase, ``acq-study-8`` with the columns apart). Every enable
-locked within 11 pilots, and the common-only enable at 3.6 degrees per
-symbol held lock for 1,000 pilots in all 30 runs with F equal to the
-source's from the cycle of its lock (``acq-study-5``).
-
-At power-up tracking begins with the first lock, so the columns still
-acquiring then take that column's F and no longer stay short of the
-offset. The run at -0.8 degrees per symbol that failed in release 1.1
-locks. What remains is the time to the first lock, which is longest when
-the columns start at different phases and grows steeply beyond 0.55
-degrees per symbol. Every run locked and held up to 0.9 degrees per symbol,
-and the stated 0.5 is a little over half that limit. A write that
-disables the last locked column while another acquires leaves the
-acquiring column's F as it was, and a source that loses lock hands tracking
-to the next source or, with none left, to the power-up rule of the carrier
-mean. In the study both cases locked within 11 pilots.
+With the own term off (wo = 7, as in ``WEIGHT`` = 0x0070), a column
+corrects its phase and frequency only with the common term, so nothing
+would close a difference between its F and the others'. The NCO advances by
+F >>> 8, so two columns whose F lie on either side of a multiple of 256
+turn apart by one phase step per symbol, about 0.35 degrees per frame,
+until they lose lock. The follow source of the carrier loops gives every
+enabled column one F at that weighting, whether the weighting is written
+while the columns are in lock or a column is enabled under it.
 
 Cycle-slip corrector
 --------------------
@@ -541,7 +464,9 @@ Acquisition
 ~~~~~~~~~~~
 
 After a column reset and after a loss of lock the corrector is in
-acquisition. It keeps four hypotheses k = 0 to 3 for the quarter turn of X,
+acquisition with the fill count and every ``c_k`` at 0, so it locks at the
+earliest on the 8th pilot after the one that dropped lock. It keeps four
+hypotheses k = 0 to 3 for the quarter turn of X,
 each with a 7-bit history ``H_k`` and a run count ``c_k``, and a fill count
 shared by all four. On each pilot:
 
@@ -578,7 +503,9 @@ decision-directed detector lets the two polarizations lock a quarter turn
 apart on the shared phasor.
 
 A pilot is bad if either polarization had a pilot error or a slip. The
-corrector counts bad pilots in windows of 16 pilots. When the count reaches
+corrector counts bad pilots in windows of 16 pilots. The windows follow
+each other from the first pilot after the one that entered lock, and the
+count starts from 0 in each. When the count reaches
 8 inside a window, the far end has restarted its sequence or a frame was lost
 upstream, and the corrector drops lock, clears ``r_X`` and ``r_Y``, and
 acquires again. That pilot's decision is (0, 0). Otherwise the decision is
@@ -643,7 +570,9 @@ Clocks, resets and crossings
 Each reset port passes through its own two-flop synchronizer
 (``cpr_sync``); every other flop has a synchronous reset, because ASAP7 has
 no scan flop with an asynchronous reset. Data registers on the symbol paths
-have no reset, since every consumer qualifies them with a valid bit.
+have no reset, since every consumer qualifies them with a valid bit. The
+output lane registers are the exception (see Columns, enable and
+disable).
 
 Configuration crosses into the core as a shadow copy and a request level
 that is synchronized (four-phase handshake): the shadow is held until the
@@ -671,7 +600,7 @@ declared in the RTL with outputs tied low.
 Size
 ----
 
-The planned size of the level is the measured one: 82,002 cells after
+The planned size is release 1.0's measured one: 82,002 cells after
 synthesis, 6,683 of them flops, with 10,509 um2 of standard cells when every
 flop is counted as its scan twin (run ``synth-3`` in ``runs/``), and 80,514
 cells after detailed placement (run ``place-4``). The derotators (16 lanes of
@@ -732,9 +661,9 @@ the full height of the east and west edges and cross on M6 at the height of
 their own registers, away from the macro row, whose M6 tracks carry the
 straps over the register files.
 
-After detailed placement every column region holds between 38% and 57% of
-its free area in cells, and the west strip 39% (run ``place-4``), under the
-65% that leaves room for the clock tree and repair.
+In release 1.0, after detailed placement every column region holds between
+38% and 57% of its free area in cells, and the west strip 39% (run
+``place-4``), under the 65% that leaves room for the clock tree and repair.
 
 Power grid
 ----------
