@@ -405,6 +405,16 @@ track. An enable made while no enabled subcarrier is in lock has the
 power-up bound. Pilots are counted from the column's enable. The bench
 checks the figure ``acquisition_pilots`` against 20.
 
+The enable without a locked column falls short of that bound in one case.
+Its new columns load the right F, but their errors from random phases join
+the carrier mean, which runs over every enabled column while none is
+locked, and that slows how fast the F of a column already acquiring learns
+the offset. Up to 0.3 degrees per symbol every model run met the bound. At
+0.4 degrees per symbol, with columns enabled every two or three pilots or
+seven pilots after the first ones, a column that was already acquiring
+needed 21 to 23 pilots in 20 of 2,000 runs (``acq-study-13``). The columns
+enabled later met it in every run.
+
 At power-up the carrier mean runs over every enabled column until the first
 one locks, so F learns the common offset from the acquisition errors. The
 measured limit at the reset gains is 0.75 degrees per symbol, where the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Acquisition studies of releases 1.0 to 1.2 on the model; prints the tables of runs/acquisition.rst."""
+"""Acquisition studies of releases 1.0 to 1.3 on the model; prints the tables of runs/acquisition.rst."""
 
 import argparse
 import math
@@ -14,7 +14,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cpr_model import RADIUS_INNER, RADIUS_OUTER, Core, SlipCorrector, rnd6, sat8, slice_pilot  # noqa: E402
+from cpr_model import (LATENCY, RADIUS_INNER, RADIUS_OUTER, Core, SlipCorrector, dec, rnd6, sat8,  # noqa: E402
+                       slice_pilot)
 from scenarios import LEVELS, PILOT_POINTS, FarEnd  # noqa: E402
 
 NOISE = 1.2
@@ -41,7 +42,8 @@ RANDOM_DRAWS = 24
 STATED_OFFSET = 0.4
 EXTRA_DRAWS = (1, 2)
 CURVE_SYMBOLS = 100000
-RELEASES = {"1.0": {}, "1.1": {"acquisition": True}, "1.2": {"acquisition": True, "tracking": True}}
+RELEASES = {"1.0": {}, "1.1": {"acquisition": True}, "1.2": {"acquisition": True, "tracking": True},
+            "1.3": {"acquisition": True, "fix": True}}
 
 # tracking study
 LONG_HOLD = 1000
@@ -55,6 +57,25 @@ WRITE_SYMBOL = 20
 TRACE_PHASE = 45
 SPREAD_OFFSETS = (None, 0.2, 0.3, 0.4, 0.45, 0.5, 0.55, 0.6, 0.7, 0.8, 0.9, 1.0)
 SPREAD_PHASES = [1.5 * k for k in range(8)]
+
+# release 1.3 studies
+SEEDS = 30
+SEQUENCE_OFFSETS = (0.2, -0.2, 0.3, -0.3, 0.4, -0.4)
+SETTLE_FRAMES = 20
+RELOCK_COLUMNS = (3, 2)
+PAIRS = {"re-enable": (3, 2), "re-enable, other pair": (0, 5)}
+RAMP_CAP = 60
+RAMP_STEPS = (1, 2, 3)
+RAMP_ORDERS = {"up": tuple(range(8)), "down": tuple(range(7, -1, -1))}
+BOUND = 20
+SWITCH_FRAME = 40
+SWITCH_OFFSETS = (0.3, 0.0, -0.3, 0.02)
+FIRST_SET = 0x0F
+LATE_DELAYS = (1, 4, 7)
+POWER_UP_OFFSETS = (None, 0.1, -0.1, 0.2, -0.2, 0.3, -0.3, 0.4, -0.4)
+MARGIN_OFFSETS = (0.3, -0.3, 0.4, -0.4)
+MARGIN_SEEDS = 100
+TRACE_SEED = 10
 
 
 # faulty forms of the release 1.2 rule, to see the study's figures fail on them
@@ -102,9 +123,12 @@ class Bench:
         self.far = [FarEnd(self.rng, self.rng.randrange(1, 128), 0.0, 0.0, noise=NOISE) for _ in range(8)]
         self.lock_trace = [[] for _ in range(8)]
         self.residual_trace = [[] for _ in range(8)]
+        self.frequency_trace = [[] for _ in range(8)]
         self.residual_peak = [0.0] * 8
         self.after_step = None
         self.bad_pilots = []
+        self.sent = None
+        self.wrong = [dict() for _ in range(8)]
 
     def configure(self, enable):
         self.core.deliver({**self.registers, 0x01: enable})
@@ -127,6 +151,7 @@ class Bench:
             self.common += rng.gauss(0, self.walk)
             pilot = index == 63
             lanes = []
+            sent = []
             for far in self.far:
                 if pilot:
                     point = PILOT_POINTS[far.pilot_quadrant()]
@@ -134,13 +159,36 @@ class Bench:
                 else:
                     points = ((rng.choice(LEVELS), rng.choice(LEVELS)), (rng.choice(LEVELS), rng.choice(LEVELS)))
                 lanes += far.receive(points, self.common)
+                sent += points
+            if self.sent is not None and not pilot:
+                self.sent[self.core.cycle] = sent
             self.core.step(True, pilot, lanes)
+            if self.sent is not None:
+                self.check_output()
             if self.after_step:
                 self.after_step()
             for s in watch:
                 self.residual_peak[s] = max(self.residual_peak[s], abs(self.residual(s)))
             if index == 2:
                 self.note_locks()
+
+    def check_output(self):
+        """Counts the data symbols that leave the ports wrongly sliced, per column and input frame."""
+        core = self.core
+        u = core.cycle
+        points = self.sent.pop(u - LATENCY, None)
+        if points is None:
+            return
+        valid, _, lanes, check, _ = core.outputs(u)
+        if not valid:
+            return
+        frame = (u - LATENCY) // 64
+        for lane, ((yi, yq), (xi, xq)) in enumerate(zip(lanes, points)):
+            s = lane >> 1
+            if (check >> lane) & 1 and (core.cfg.enable >> s) & 1 and (dec(yi), dec(yq)) != (xi // 16, xq // 16):
+                self.wrong[s][frame] = self.wrong[s].get(frame, 0) + 1
+        if u % 64 == 0:
+            core.prune()
 
     def note_locks(self):
         # the last pilot has just passed the corrector in S2
@@ -150,9 +198,11 @@ class Bench:
             if corrector.pilots_seen < len(trace):
                 trace.clear()
                 self.residual_trace[s].clear()
+                self.frequency_trace[s].clear()
             if corrector.pilots_seen > len(trace):
                 trace.append(corrector.locked)
                 self.residual_trace[s].append(self.residual(s))
+                self.frequency_trace[s].append(self.core.freq[s])
 
     def first_lock(self, s):
         """First pilot (from the column's enable) in sequence lock, and whether lock was lost after it."""
@@ -459,8 +509,210 @@ def source_loss(case):
     }
 
 
+# release 1.3: enables made while no enabled column is in lock
+
+def first_lock_from(trace, origin, cap):
+    """First pilot from origin in sequence lock within cap pilots, and whether lock was lost after it."""
+    seen = trace[origin:]
+    if True not in seen[:cap]:
+        return None, False
+    first = seen.index(True)
+    return first + 1, not all(seen[first:])
+
+
+def watch_columns(bench, origins, cap):
+    """Runs frames until every watched column has held lock for HOLD pilots, or cap + HOLD pilots have passed."""
+    while True:
+        bench.frame()
+        traces = [bench.lock_trace[s][origin:] for s, origin in origins.items()]
+        if min(len(trace) for trace in traces) >= cap + HOLD:
+            break
+        if all(len(trace) >= HOLD and all(trace[-HOLD:]) for trace in traces):
+            break
+    return {s: first_lock_from(bench.lock_trace[s], origin, cap) for s, origin in origins.items()}
+
+
+def lone_lock(bench, column, offset):
+    """Column alone from power-up at a random phase, locked and then left for SETTLE_FRAMES frames."""
+    bench.configure(1 << column)
+    bench.frame()
+    bench.place(column, bench.rng.uniform(0, 360), offset)
+    for _ in range(CAP):
+        bench.frame()
+        if bench.core.correctors[column].locked:
+            break
+    else:
+        return False
+    for _ in range(SETTLE_FRAMES):
+        bench.frame()
+    return bench.held(column, SETTLE_FRAMES)
+
+
+def sequence_result(bench, firsts, acquiring):
+    columns = sorted(firsts)
+    return {
+        "setup": True,
+        "columns": columns,
+        "first": [firsts[s][0] for s in columns],
+        "lost": any(firsts[s][1] for s in columns),
+        "acquiring": acquiring,
+        "freq": [bench.core.freq[s] for s in columns],
+    }
+
+
+def acquiring_enable(case):
+    bench = Bench(case)
+    rng = bench.rng
+    offset = case["offset"]
+    core = bench.core
+    sequence = case["sequence"]
+
+    # the lone locked column's far end restarts its pilot LFSR, and the
+    # second column is enabled in the frame after the loss
+    if sequence == "relock":
+        lone, added = RELOCK_COLUMNS
+        if not lone_lock(bench, lone, offset):
+            return {"setup": False}
+        far = bench.far[lone]
+        far.lfsr = rng.choice([state for state in range(1, 128) if state != far.lfsr])
+        for _ in range(2 * SlipCorrector.WINDOW_PILOTS):
+            bench.frame()
+            if not core.correctors[lone].locked:
+                break
+        else:
+            return {"setup": False}
+        bench.frame(write=(WRITE_SYMBOL, (1 << lone) | (1 << added)))
+        bench.place(added, rng.uniform(0, 360), offset)
+        acquiring = not core.correctors[lone].locked
+        firsts = watch_columns(bench, {lone: len(bench.lock_trace[lone]), added: 0}, CAP)
+        return sequence_result(bench, firsts, acquiring)
+
+    # B enabled beside A, A disabled at B's first pilot and enabled again at its second
+    if sequence in PAIRS:
+        a, b = PAIRS[sequence]
+        if not lone_lock(bench, a, offset):
+            return {"setup": False}
+        bench.configure((1 << a) | (1 << b))
+        bench.place(b, rng.uniform(0, 360), offset)
+        bench.frame(write=(WRITE_SYMBOL, 1 << b))
+        bench.frame(write=(WRITE_SYMBOL, (1 << a) | (1 << b)))
+        bench.place(a, rng.uniform(0, 360), offset)
+        acquiring = not core.correctors[b].locked
+        firsts = watch_columns(bench, {a: 0, b: 0}, CAP)
+        return sequence_result(bench, firsts, acquiring)
+
+    # one more column enabled every step pilots from ENABLE = 0, the first
+    # few only if enabled is given
+    order = RAMP_ORDERS[case["order"]]
+    bench.configure(0)
+    bench.frame()
+    enable = 0
+    for column in order[:case.get("enabled", 8)]:
+        enable |= 1 << column
+    for place, column in enumerate(order):
+        bench.configure(enable & sum(1 << s for s in order[:place + 1]))
+        bench.place(column, rng.uniform(0, 360), offset)
+        for _ in range(case["step"]):
+            bench.frame()
+    firsts = watch_columns(bench, {s: 0 for s in range(8) if (enable >> s) & 1}, RAMP_CAP)
+    result = sequence_result(bench, firsts, True)
+    first = order[0]
+    result["trace"] = [(locked, degrees_per_frame(frequency) + offset * 64, residual) for locked, frequency, residual
+                       in zip(bench.lock_trace[first], bench.frequency_trace[first], bench.residual_trace[first])]
+    return result
+
+
+def late_enable(case):
+    """Columns 0 to 3 from power-up, columns 4 to 7 enabled after delay pilots, before any lock."""
+    bench = Bench(case)
+    rng = bench.rng
+    offset = case["offset"]
+    bench.configure(FIRST_SET)
+    bench.frame()
+    for s in range(8):
+        if (FIRST_SET >> s) & 1:
+            bench.place(s, rng.uniform(0, 360), offset)
+    for _ in range(case["delay"]):
+        bench.frame()
+    acquiring = not any(bench.core.correctors[s].locked for s in range(8))
+    bench.configure(0xFF)
+    for s in range(8):
+        if not (FIRST_SET >> s) & 1:
+            bench.place(s, rng.uniform(0, 360), offset)
+    firsts = watch_columns(bench, {s: 0 for s in range(8)}, CAP)
+    return sequence_result(bench, firsts, acquiring)
+
+
+# release 1.3: WEIGHT written to the common-only weighting while every column is locked
+
+def weight_switch(case):
+    bench = Bench(case)
+    rng = bench.rng
+    offset = case["offset"]
+    core = bench.core
+    bench.configure(0xFF)
+    bench.frame()
+    for s in range(8):
+        if case["start"] == "any":
+            start = rng.uniform(0, 360)
+        else:
+            start = 90 * rng.randrange(4) + rng.uniform(-LOCKED_SPREAD, LOCKED_SPREAD)
+        bench.place(s, start, offset)
+    for _ in range(SWITCH_FRAME - 1):
+        bench.frame()
+    if not all(bench.held(s, 8) for s in range(8)):
+        return {"setup": False}
+
+    state = {"applied": None, "cycle": 0, "at_switch": None, "unequal": 0, "largest": 0, "last": None}
+
+    def watch():
+        state["cycle"] += 1
+        spread = max(core.freq) - min(core.freq)
+        if core.cfg.wo != 7:
+            state["at_switch"] = (min(core.freq), max(core.freq))
+            return
+        if state["applied"] is None:
+            state["applied"] = state["cycle"]
+            return
+        # the follow source acts from the cycle after the apply
+        state["largest"] = max(state["largest"], spread)
+        if spread:
+            state["unequal"] += 1
+            state["last"] = state["cycle"] - state["applied"]
+
+    bench.after_step = watch
+    bench.sent = {}
+    origin = len(bench.lock_trace[0])
+    bench.registers[0x03] = 0x70
+    bench.frame(write=(WRITE_SYMBOL, 0xFF))
+    first_frame = core.cycle // 64
+    bench.wrong = [dict() for _ in range(8)]
+    while len(bench.lock_trace[0]) < origin + LONG_HOLD:
+        bench.frame()
+
+    losses_at, wrong_locked = [], 0
+    for s in range(8):
+        trace = bench.lock_trace[s]
+        losses_at += [p - origin for p in losses(trace) if p > origin]
+        # frame f opens with pilot f - 1 and closes with pilot f of the column
+        wrong_locked += sum(count for frame, count in bench.wrong[s].items()
+                            if frame >= first_frame and trace[frame - 2] and trace[frame - 1])
+    return {
+        "setup": True,
+        "losses": sorted(losses_at),
+        "columns_lost": sum(any(p > origin for p in losses(bench.lock_trace[s])) for s in range(8)),
+        "wrong_locked": wrong_locked,
+        "at_switch": state["at_switch"],
+        "unequal": state["unequal"],
+        "last_unequal": state["last"],
+        "largest": state["largest"],
+        "end_spread": max(core.freq) - min(core.freq),
+    }
+
+
 SCENARIOS = {"power_up": power_up, "enable": enable_beside, "enable_watched": enable_watched,
-             "pending_disable": pending_disable, "source_loss": source_loss}
+             "pending_disable": pending_disable, "source_loss": source_loss, "acquiring_enable": acquiring_enable,
+             "late_enable": late_enable, "weight_switch": weight_switch}
 
 
 def run_case(case):
@@ -472,7 +724,7 @@ def make_case(scenario, release, weighting, phase, offset, gain=None, in_mean=Fa
     if gain is None:
         gain = GAPS_GAIN if offset == GAPS_OFFSET else RESET_GAIN
     # the same far ends, noise and walk for every release, weighting and fault
-    drawn = tuple(sorted((name, value) for name, value in more.items() if name != "fault"))
+    drawn = tuple(sorted((name, value) for name, value in more.items() if name not in ("fault", "enabled")))
     seed = zlib.crc32(repr((scenario, phase, offset, independent, draw) + drawn).encode())
     return {"scenario": scenario, "release": release, "weighting": weighting, "phase": phase,
             "offset": offset, "gain": gain, "in_mean": in_mean, "independent": independent, "seed": seed, **more}
@@ -887,7 +1139,7 @@ def degrees_per_frame(raw):
 
 def tracking_study(arguments):
     began = time.time()
-    releases = arguments.releases.split(",")
+    releases = study_releases(arguments, "1.1,1.2")
     if not set(releases) <= {"1.1", "1.2"}:
         raise SystemExit("the tracking study runs releases 1.1 and 1.2")
     signed = [sign * offset for sign in (1, -1) for offset in TRACK_OFFSETS]
@@ -1224,7 +1476,7 @@ def fault_study(arguments):
 
 def spread_study(arguments):
     began = time.time()
-    releases = arguments.releases.split(",")
+    releases = study_releases(arguments, "1.1,1.2")
     signed = [None] + [sign * offset for offset in SPREAD_OFFSETS if offset for sign in (1, -1)]
 
     def runs_of(release, weighting, offset, kind):
@@ -1272,14 +1524,455 @@ def spread_study(arguments):
     return out
 
 
+# release 1.3 studies
+
+def run_cases(cases, processes):
+    with Pool(processes) as pool:
+        outcomes = pool.map(run_case, cases, chunksize=1)
+    return {key(case): result for case, result in zip(cases, outcomes)}
+
+
+def worst_of(values):
+    """Worst pilots to lock over runs, with the runs in which the column never locked."""
+    locked = [value for value in values if value is not None]
+    missing = len(values) - len(locked)
+    worst = max(locked, default="-")
+    return f"{missing} none, {worst}" if missing else str(worst)
+
+
+def first_of(run, column):
+    return run["first"][run["columns"].index(column)]
+
+
+def within(run, cap=BOUND):
+    return all(first is not None and first <= cap for first in run["first"]) and not run["lost"]
+
+
+def held_count(runs):
+    return sum(pilots(run) is not None and not run["lost"] for run in runs)
+
+
+def study_releases(arguments, default):
+    return (arguments.releases or default).split(",")
+
+
+def enables_study(arguments):
+    began = time.time()
+    releases = study_releases(arguments, "1.1,1.3")
+    seeds = range(arguments.seeds or SEEDS)
+
+    def sequence_runs(release, sequence, offset):
+        return [make_case("acquiring_enable", release, "reset", seed, offset, sequence=sequence) for seed in seeds]
+
+    def ramp_runs(release, step, order, offset):
+        return [make_case("acquiring_enable", release, "reset", seed, offset, sequence="ramp", step=step,
+                          order=order) for seed in seeds]
+
+    sequences = ("relock",) + tuple(PAIRS)
+    cases = []
+    for release in releases:
+        for offset in SEQUENCE_OFFSETS:
+            for sequence in sequences:
+                cases += sequence_runs(release, sequence, offset)
+            for step in RAMP_STEPS:
+                for order in RAMP_ORDERS:
+                    cases += ramp_runs(release, step, order, offset)
+    found = run_cases(cases, arguments.processes)
+
+    def runs_of(case_list):
+        return [run for run in (found[key(case)] for case in case_list) if run["setup"]]
+
+    out = []
+    emit = out.append
+    emit("Tables written by model/acquisition_study.py --study enables (releases %s, reset gains and weighting, "
+         "%d seeds per row, random phases)" % (", ".join(releases), len(seeds)))
+    roles = {"relock": (("lone", RELOCK_COLUMNS[0]), ("added", RELOCK_COLUMNS[1]))}
+    for sequence, (a, b) in PAIRS.items():
+        roles[sequence] = (("A", a), ("B", b))
+    for sequence in sequences:
+        names = ", ".join(f"{role} column {column}" for role, column in roles[sequence])
+        emit(f"\n{sequence}: {names}. Runs that locked within {CAP} pilots and held, worst pilots to lock of each "
+             f"column (runs in which it never locked), runs beyond {BOUND} pilots, largest |F difference| at the "
+             "end (raw)\n")
+        header = [["offset"], [""]]
+        for release in releases:
+            header[0] += [release, "", "", "", ""]
+            header[1] += ["held"] + [role for role, _ in roles[sequence]] + [f"over {BOUND}", "F difference"]
+        rows = []
+        for offset in SEQUENCE_OFFSETS:
+            row = [f"{offset:g}"]
+            for release in releases:
+                runs = runs_of(sequence_runs(release, sequence, offset))
+                row.append(f"{held_count(runs)}/{len(runs)}")
+                row += [worst_of([first_of(run, column) for run in runs]) for _, column in roles[sequence]]
+                row.append(sum(not within(run) for run in runs))
+                row.append(max(abs(run["freq"][0] - run["freq"][1]) for run in runs))
+            rows.append(row)
+        emit(table(header, rows))
+        acquiring = [run["acquiring"] for release in releases for offset in SEQUENCE_OFFSETS
+                     for run in runs_of(sequence_runs(release, sequence, offset))]
+        emit(f"runs with no enabled column in lock at the enable: {sum(acquiring)} of {len(acquiring)}")
+
+    emit(f"\nramp: one more column enabled every step pilots from ENABLE = 0, columns 0 to 7 (up) or 7 to 0 "
+         f"(down), each watched for {RAMP_CAP} pilots from its own enable. Runs in which every column locked and "
+         f"held, columns that never locked (over all runs), worst pilots to lock, runs beyond {BOUND} pilots\n")
+    header = [["step", "order", "offset"], ["", "", ""]]
+    for release in releases:
+        header[0] += [release, "", "", ""]
+        header[1] += ["held", "never", "worst", f"over {BOUND}"]
+    rows = []
+    for step in RAMP_STEPS:
+        for order in RAMP_ORDERS:
+            for offset in SEQUENCE_OFFSETS:
+                row = [step, order, f"{offset:g}"]
+                for release in releases:
+                    runs = runs_of(ramp_runs(release, step, order, offset))
+                    firsts = [first for run in runs for first in run["first"]]
+                    row += [f"{held_count(runs)}/{len(runs)}", firsts.count(None),
+                            max((first for first in firsts if first is not None), default="-"),
+                            sum(not within(run) for run in runs)]
+                rows.append(row)
+    emit(table(header, rows))
+
+    emit(f"\nWorst pilots to lock over every run of each sequence, and runs beyond {BOUND} pilots\n")
+    rows = []
+    groups = [(sequence, lambda r, q=sequence: [c for o in SEQUENCE_OFFSETS for c in sequence_runs(r, q, o)])
+              for sequence in sequences]
+    groups.append(("ramp", lambda r: [c for t in RAMP_STEPS for d in RAMP_ORDERS for o in SEQUENCE_OFFSETS
+                                      for c in ramp_runs(r, t, d, o)]))
+    for name, cases_of in groups:
+        row = [name]
+        for release in releases:
+            runs = runs_of(cases_of(release))
+            firsts = [first for run in runs for first in run["first"]]
+            row += [f"{held_count(runs)}/{len(runs)}", worst_of(firsts), sum(not within(run) for run in runs)]
+        rows.append(row)
+    emit(table([["runs"] + [release for release in releases for _ in range(3)],
+                [""] + ["held", "worst", f"over {BOUND}"] * len(releases)], rows))
+    emit("\n%d model runs, %.0f s with %d processes" % (len(cases), time.time() - began, arguments.processes))
+    return out
+
+
+def weight_study(arguments):
+    began = time.time()
+    releases = study_releases(arguments, "1.0,1.1,1.3")
+    seeds = range(arguments.seeds or SEEDS)
+    # release 1.0 locks from power-up only near a quarter turn
+    lines = [(offset, "any") for offset in SWITCH_OFFSETS] + [(0.02, "near")]
+
+    def switch_runs(release, offset, start):
+        if release == "1.0" and start == "any":
+            return []
+        return [make_case("weight_switch", release, "reset", seed, offset, start=start) for seed in seeds]
+
+    cases = [case for release in releases for offset, start in lines for case in switch_runs(release, offset, start)]
+    found = run_cases(cases, arguments.processes)
+
+    out = []
+    emit = out.append
+    emit("Tables written by model/acquisition_study.py --study weight (releases %s, %d seeds per row)"
+         % (", ".join(releases), len(seeds)))
+    emit(f"\nENABLE = 0xFF and WEIGHT = 0x0010 from power-up (start any: random phases; near: within "
+         f"{LOCKED_SPREAD:g} degrees of a quarter turn), WEIGHT = 0x0070 written in frame {SWITCH_FRAME} and "
+         f"watched for {LONG_HOLD} pilots. Per release: runs with a lock lost, lock losses, earliest loss (pilots "
+         "after the switch), most columns lost in one run, data symbols sliced wrongly in frames whose two pilots "
+         "were in lock (all runs, worst run), F spread over the columns at the switch (largest, raw), cycles after "
+         "the apply with F unequal and the largest spread then, F spread at the end (largest)\n")
+    rows = []
+    for release in releases:
+        for offset, start in lines:
+            runs = [found[key(case)] for case in switch_runs(release, offset, start)]
+            if not runs:
+                continue
+            setup = [run for run in runs if run["setup"]]
+            firsts = [run["losses"][0] for run in setup if run["losses"]]
+            rows.append([release, f"{offset:g}", start, f"{len(firsts)}/{len(setup)}",
+                         sum(len(run["losses"]) for run in setup), min(firsts, default="-"),
+                         max(run["columns_lost"] for run in setup), sum(run["wrong_locked"] for run in setup),
+                         max(run["wrong_locked"] for run in setup),
+                         max(run["at_switch"][1] - run["at_switch"][0] for run in setup),
+                         max(run["unequal"] for run in setup), max(run["largest"] for run in setup),
+                         max(run["end_spread"] for run in setup)])
+    emit(table([["release", "offset", "start", "lost", "losses", "first", "columns", "wrong", "worst",
+                 "F at switch", "unequal", "spread", "end"]], rows))
+    emit("\nF at the switch (raw), lowest and highest over the columns, first seed of each row")
+    for offset, start in lines:
+        for release in releases:
+            runs = [found[key(case)] for case in switch_runs(release, offset, start)]
+            if runs and runs[0]["setup"]:
+                low, high = runs[0]["at_switch"]
+                emit(f"{release} {offset:g} {start}: {low} to {high}")
+    emit("\nLast cycle after the apply with F unequal, over all runs: " + ", ".join(
+        f"{release} {max((found[key(c)]['last_unequal'] or 0) for o, t in lines for c in switch_runs(release, o, t))}"
+        for release in releases))
+    emit("\n%d model runs, %.0f s with %d processes" % (len(cases), time.time() - began, arguments.processes))
+    return out
+
+
+def bound_study(arguments):
+    began = time.time()
+    releases = study_releases(arguments, "1.1,1.3")
+    seeds = range(arguments.seeds or SEEDS)
+
+    def common_runs(release, weighting, offset):
+        return [make_case("power_up", release, weighting, phase, offset, gain=RESET_GAIN, draw=draw)
+                for draw in TRACK_DRAWS for phase in PHASES]
+
+    def independent_runs(release, weighting, offset):
+        return [make_case("power_up", release, weighting, draw, offset, gain=RESET_GAIN, independent=True)
+                for draw in range(RANDOM_DRAWS)]
+
+    def late_runs(release, weighting, delay, offset):
+        return [make_case("late_enable", release, weighting, seed, offset, gain=RESET_GAIN, delay=delay)
+                for seed in seeds]
+
+    cases = []
+    for release in releases:
+        for weighting in WEIGHTINGS:
+            for offset in POWER_UP_OFFSETS:
+                cases += common_runs(release, weighting, offset) + independent_runs(release, weighting, offset)
+            for delay in LATE_DELAYS:
+                for offset in SEQUENCE_OFFSETS:
+                    cases += late_runs(release, weighting, delay, offset)
+    found = run_cases(cases, arguments.processes)
+
+    out = []
+    emit = out.append
+    emit("Tables written by model/acquisition_study.py --study bound (releases %s, gains 0x%02X)"
+         % (", ".join(releases), RESET_GAIN))
+    emit(f"\nScenario (i), power-up: common phase ({len(PHASES)} phases, draws "
+         f"{', '.join(map(str, TRACK_DRAWS))}) and independent phases ({RANDOM_DRAWS} draws). Runs that locked and "
+         "held, and the worst pilots to lock\n")
+    header = [["offset"], [""], [""]]
+    for release in releases:
+        for weighting in WEIGHTINGS:
+            header[0] += [release, ""]
+            header[1] += [weighting, ""]
+            header[2] += ["common", "independent"]
+    rows = []
+    identical, compared = 0, 0
+    for offset in POWER_UP_OFFSETS:
+        row = [offset_label(offset)]
+        for release in releases:
+            for weighting in WEIGHTINGS:
+                for runs_of in (common_runs, independent_runs):
+                    runs = [found[key(case)] for case in runs_of(release, weighting, offset)]
+                    worst = max((pilots(run) for run in runs if pilots(run) is not None), default="-")
+                    row.append(f"{held_count(runs)}/{len(runs)}, {worst}")
+        rows.append(row)
+        if len(releases) == 2:
+            for weighting in WEIGHTINGS:
+                for runs_of in (common_runs, independent_runs):
+                    pairs = zip(*(runs_of(release, weighting, offset) for release in releases))
+                    for one, other in pairs:
+                        compared += 1
+                        identical += found[key(one)] == found[key(other)]
+    emit(table(header, rows))
+    if compared:
+        emit(f"power-up runs identical in {releases[0]} and {releases[1]} (first lock of every column, F and "
+             f"phase at the end): {identical} of {compared}")
+
+    emit(f"\nEnable while no column is in lock: ENABLE = 0x{FIRST_SET:02X} from power-up, ENABLE = 0xFF after "
+         f"the given pilots, random phases, {len(seeds)} seeds. Runs in which every column locked within {CAP} "
+         f"pilots of its own enable and held, worst pilots to lock of columns 0 to 3 and 4 to 7, runs beyond "
+         f"{BOUND} pilots\n")
+    header = [["weighting", "delay", "offset"], ["", "", ""]]
+    for release in releases:
+        header[0] += [release, "", "", ""]
+        header[1] += ["held", "0 to 3", "4 to 7", f"over {BOUND}"]
+    rows = []
+    acquiring = []
+    for weighting in WEIGHTINGS:
+        for delay in LATE_DELAYS:
+            for offset in SEQUENCE_OFFSETS:
+                row = [weighting, delay, f"{offset:g}"]
+                for release in releases:
+                    runs = [found[key(case)] for case in late_runs(release, weighting, delay, offset)]
+                    acquiring += [run["acquiring"] for run in runs]
+                    first = [[run["first"][s] for s in range(8) if (FIRST_SET >> s) & 1] for run in runs]
+                    late = [[run["first"][s] for s in range(8) if not (FIRST_SET >> s) & 1] for run in runs]
+                    row += [f"{held_count(runs)}/{len(runs)}", worst_of(sum(first, [])), worst_of(sum(late, [])),
+                            sum(not within(run) for run in runs)]
+                rows.append(row)
+    emit(table(header, rows))
+    emit(f"runs with no enabled column in lock at the enable: {sum(acquiring)} of {len(acquiring)}")
+    emit("\n%d model runs, %.0f s with %d processes" % (len(cases), time.time() - began, arguments.processes))
+    return out
+
+
+def common_study(arguments):
+    began = time.time()
+    releases = study_releases(arguments, "1.1,1.3")
+    watched = [(weighting, offset) for weighting in ("common",) for offset in ENABLE_OFFSETS]
+
+    def watched_runs(release, weighting, offset):
+        return [make_case("enable_watched", release, weighting, phase, offset) for phase in PHASES]
+
+    def short_runs(release, offset):
+        return [make_case("enable", release, "reset", phase, offset) for phase in PHASES]
+
+    cases = [case for release in releases for weighting, offset in watched
+             for case in watched_runs(release, weighting, offset)]
+    cases += [case for release in releases for offset in (None, GAPS_OFFSET) for case in short_runs(release, offset)]
+    found = run_cases(cases, arguments.processes)
+
+    out = []
+    emit = out.append
+    emit("Tables written by model/acquisition_study.py --study common (releases %s)" % ", ".join(releases))
+    emit(f"\nScenario (iii): column 0 enabled beside seven locked columns at the common-only weighting, watched "
+         f"for {LONG_HOLD} pilots after its first lock. Per release: runs held throughout, worst pilots to lock, "
+         "runs that lost lock, lock losses, the locked columns' slips, runs with a lock lost and peak residual "
+         "(deg), and the runs whose F equals the source's from some cycle after lock to the end, with the latest "
+         "such cycle\n")
+    header = [["weighting", "offset"], ["", ""]]
+    for release in releases:
+        header[0] += [release, "", "", "", "", ""]
+        header[1] += ["held", "worst", "lost", "losses", "locked columns", "F equal"]
+    rows = []
+    for weighting, offset in watched:
+        row = [weighting, f"{offset:g}"]
+        for release in releases:
+            runs = [run for run in (found[key(case)] for case in watched_runs(release, weighting, offset))
+                    if run["setup"]]
+            equal = [run["equal_from"] for run in runs if run["equal_from"] is not None]
+            row += [f"{held_count(runs)}/{len(runs)}",
+                    max((pilots(run) for run in runs if pilots(run) is not None), default="-"),
+                    sum(run["lost"] for run in runs), sum(len(run["losses"]) for run in runs),
+                    "%d, %d, %.1f" % (sum(run["slips"] for run in runs), sum(run["others_lost"] > 0 for run in runs),
+                                      max(run["peak"] for run in runs)),
+                    f"{len(equal)}, {max(equal)}" if equal else "0"]
+        rows.append(row)
+    emit(table(header, rows))
+
+    emit(f"\nScenario (iii), common-only weighting, {GAPS_OFFSET:g} deg/symbol, phase by phase: first lock, first "
+         "loss, losses, F against the source at the first lock (deg/frame), the cycle from the first lock on which "
+         "F stays equal to the source's, column 0's phase from the quarter turn at the end (deg)\n")
+    header = [["phase"], [""]]
+    for release in releases:
+        header[0] += [release, "", "", "", "", ""]
+        header[1] += ["lock", "lost at", "losses", "F at lock", "F equal from", "phase at end"]
+    rows = []
+    for phase in PHASES:
+        row = [phase]
+        for release in releases:
+            run = found[key(make_case("enable_watched", release, "common", phase, GAPS_OFFSET))]
+            if not run["setup"]:
+                row += ["setup", "", "", "", "", ""]
+                continue
+            row += [pilots(run) or "none", run["losses"][0] if run["losses"] else "-", len(run["losses"]),
+                    "-" if run["at_lock"] is None else "%.2f" % degrees_per_frame(run["at_lock"]),
+                    "-" if run["equal_from"] is None else run["equal_from"], "%.1f" % run["residual"][-1]]
+        rows.append(row)
+    emit(table(header, rows))
+
+    emit("\nScenario (ii) at the reset weighting, draw 0: runs that locked and held, worst pilots, and runs "
+         "identical in both releases\n")
+    rows = []
+    for offset in (None, GAPS_OFFSET):
+        row = [offset_label(offset)]
+        per_release = [[found[key(case)] for case in short_runs(release, offset)] for release in releases]
+        for runs in per_release:
+            row.append(f"{held_count(runs)}/{len(runs)}, {max(pilots(run) or 0 for run in runs)}")
+        row.append(sum(all(run == runs[0] for run in runs) for runs in zip(*per_release)))
+        rows.append(row)
+    emit(table([["offset"] + releases + ["identical"]], rows))
+    emit("\n%d model runs, %.0f s with %d processes" % (len(cases), time.time() - began, arguments.processes))
+    return out
+
+
+def margin_study(arguments):
+    began = time.time()
+    releases = study_releases(arguments, "1.3")
+    # seeds after those of the enables and bound studies
+    count = arguments.seeds or MARGIN_SEEDS
+    seeds = range(SEEDS, SEEDS + count)
+    lines = [("ramp", step, order, offset) for step in RAMP_STEPS for order in RAMP_ORDERS
+             for offset in MARGIN_OFFSETS]
+    lines += [("late", delay, weighting, offset) for delay in LATE_DELAYS[1:] for weighting in WEIGHTINGS
+              for offset in MARGIN_OFFSETS]
+
+    def runs_of(release, line):
+        kind, first, second, offset = line
+        if kind == "ramp":
+            return [make_case("acquiring_enable", release, "reset", seed, offset, sequence="ramp", step=first,
+                              order=second) for seed in seeds]
+        return [make_case("late_enable", release, second, seed, offset, gain=RESET_GAIN, delay=first)
+                for seed in seeds]
+
+    cases = [case for release in releases for line in lines for case in runs_of(release, line)]
+    found = run_cases(cases, arguments.processes)
+
+    out = []
+    emit = out.append
+    emit("Tables written by model/acquisition_study.py --study margin (releases %s, seeds %d to %d)"
+         % (", ".join(releases), seeds[0], seeds[-1]))
+    emit("\nRamp (reset weighting; step, order) and late enable (delay, weighting): runs by the worst pilots to "
+         "lock of the run, and where the worst column was enabled (the place in the ramp's order, 1 being the "
+         "first column enabled, or the group of the late enable)\n")
+    bins = ("17 or less", "18", "19", "20", "21", "22 or more", "never")
+    rows = []
+    for release in releases:
+        for line in lines:
+            kind, first, second, offset = line
+            runs = [found[key(case)] for case in runs_of(release, line)]
+            counts = dict.fromkeys(bins, 0)
+            places = {}
+            for run in runs:
+                if None in run["first"] or run["lost"]:
+                    counts["never"] += 1
+                    continue
+                worst = max(run["first"])
+                name = "17 or less" if worst <= 17 else "22 or more" if worst >= 22 else str(worst)
+                counts[name] += 1
+                if worst > BOUND:
+                    column = run["columns"][run["first"].index(worst)]
+                    if kind == "ramp":
+                        place = RAMP_ORDERS[second].index(column) + 1
+                    else:
+                        place = "0 to 3" if (FIRST_SET >> column) & 1 else "4 to 7"
+                    places[place] = places.get(place, 0) + 1
+            rows.append([release, kind, first, second, f"{offset:g}"] + [counts[name] for name in bins]
+                        + [max((max(run["first"]) for run in runs if None not in run["first"]), default="-"),
+                           ", ".join(f"{place}: {n}" for place, n in sorted(places.items(), key=str)) or "-"])
+    emit(table([["release", "sequence", "step", "order", "offset"] + list(bins) + ["worst", f"over {BOUND} at"],
+                ["", "", "delay", "weighting", ""] + [""] * len(bins) + ["", ""]], rows))
+
+    # the one run of the enables study beyond the bound, pilot by pilot
+    traced = {"1.1": ("1.1", 8), "1.3": ("1.3", 8), "1.3, first alone": ("1.3", 1)}
+    runs = {name: run_case(make_case("acquiring_enable", release, "reset", TRACE_SEED, 0.4, sequence="ramp", step=3,
+                                     order="down", enabled=enabled))
+            for name, (release, enabled) in traced.items()}
+    emit(f"\nRamp, step 3, order down, +0.4 deg/symbol, seed {TRACE_SEED} (of the enables study): column 7, enabled "
+         "first, at each pilot from its enable, in lock or not, its F error against the offset (deg/frame) and its "
+         "phase from the quarter turn (deg); 1.3, first alone enables column 7 only, with the same far ends\n")
+    header = [["pilot"] + [name for name in traced for _ in range(3)],
+              [""] + ["lock", "F error", "phase"] * len(traced)]
+    rows = []
+    column = RAMP_ORDERS["down"][0]
+    last = max(first_of(run, column) or RAMP_CAP for run in runs.values()) + 1
+    for pilot in range(1, min([last] + [len(run["trace"]) for run in runs.values()]) + 1):
+        row = [pilot]
+        for run in runs.values():
+            locked, error, residual = run["trace"][pilot - 1]
+            row += ["yes" if locked else "no", "%.1f" % error, "%.1f" % residual]
+        rows.append(row)
+    emit(table(header, rows))
+    emit("\n%d model runs, %.0f s with %d processes" % (len(cases), time.time() - began, arguments.processes))
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--study", choices=("acquisition", "tracking", "faults", "spread"), default="acquisition")
-    parser.add_argument("--releases", default="1.1,1.2", help="releases of the tracking and spread studies")
+    studies = {"acquisition": acquisition_study, "tracking": tracking_study, "faults": fault_study,
+               "spread": spread_study, "enables": enables_study, "weight": weight_study, "bound": bound_study,
+               "common": common_study, "margin": margin_study}
+    parser.add_argument("--study", choices=tuple(studies), default="acquisition")
+    parser.add_argument("--releases", help="releases of the later studies (1.1,1.2 for tracking and spread, "
+                        "1.1,1.3 for the others, with 1.0 in weight)")
+    parser.add_argument("--seeds", type=int, help=f"seeds per row, {SEEDS} ({MARGIN_SEEDS} in margin)")
     parser.add_argument("--processes", type=int, default=4)
     arguments = parser.parse_args()
-    study = {"acquisition": acquisition_study, "tracking": tracking_study, "faults": fault_study,
-             "spread": spread_study}[arguments.study]
+    study = studies[arguments.study]
     print("\n".join(study(arguments)))
     return 0
 
