@@ -143,7 +143,7 @@ record:
 	$(SIGNOFF) run $(CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) --record
 
 ci: pilot-map vt-mix-test macro-row-test check-floorplan-test fourstate-test fourstate acq-fourstate fix-fourstate \
-	bench acq-bench fix-function ci-global-place ci-place vt-mix early scan-shift scan-shift-test
+	bench acq-bench fix-function fix-defects-on-1.1 ci-global-place ci-place vt-mix early scan-shift scan-shift-test
 
 clean:
 	rm -rf build/flow build/signoff build/fourstate build/fourstate-fault build/scan-shift

@@ -11,74 +11,57 @@ Figures marked ``release-eco-1`` come from the release run of the
 leakage-recovery ECO's database (``runs/signoff.rst``), the database that
 the views are built from.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 (level ``cpr_acq``) acquires the carrier from any phase. For
-the chip it keeps every port, pin, pin side and pin order, the outline of
-218.592 x 111.780 um, the supply pins on M9, the clocks, resets, scan chains
-and port budgets, and the ring registers, so these notes hold for it as
-they stand. What changes is inside: the detectors, the loop engine and the
-carrier loops (``doc/specification.rst``), and about 8,900 more cells in
-the same outline. One register reads differently: a LOCK bit of 0 on an
-enabled subcarrier means that it is acquiring (``doc/interface.rst``), and
-the ``WEIGHT`` register should keep the own term on (``wo`` below 7) when a
-subcarrier is enabled at a large carrier offset.
+The chip takes release 1.3 (level ``cpr_fix``). Releases 1.0 and 1.1 are
+withdrawn because they carry faults at the ports that release 1.3 mends
+(``README.md``, ``doc/design_review.rst`` R23 to R26), and release 1.2 was
+never released. Release 1.3 keeps every port, pin, pin side and pin order,
+the outline of 218.592 x 111.780 um, the supply pins on M9, the clocks,
+resets, scan chains and port budgets, and the ring registers of release
+1.0, so these notes hold for it as they stand. Inside, it carries release
+1.1's acquisition from any phase (``doc/specification.rst``), in about
+96,000 cells (92,140 synthesized, 95,977 routed) in the same outline. Two behaviours seen at the ports differ
+from release 1.0. A LOCK bit of 0 on an enabled subcarrier means that it is
+acquiring, and after a core reset ``STATUS`` bit 0 stays 0 for 12 core
+cycles longer than the reset, so that the configuration is always
+delivered again (``doc/interface.rst``).
 
-Release 1.1 is signed off (``signoff-acq-1``: SIGNOFF PASS ``cpr_acq``,
-``runs/acq.rst``). Its views come from its leakage-recovered database
-(``build/flow-acq/results/asap7/cpr/leakage/6_final.odb``): ``make
-acq-views`` writes them to ``build/views-acq``, one OpenROAD session a
-corner, and ``make acq-views-commit`` copies the abstract and the timing
-models to ``views/acq``, which ``signoff/cpr_acq.toml`` holds to the
-rebuilt ones (``[[rebuilt]]``, 4 of 4 in ``signoff-acq-1``). A chip that
-takes release 1.1 uses ``views/acq`` in place of ``views/``. The figures in
-the rest of these notes are release 1.0's; release 1.1's own beside them:
+Release 1.3 is signed off (``signoff-fix-1``: SIGNOFF PASS ``cpr_fix``, ``runs/fix.rst``). Its views
+come from its leakage-recovered database
+(``build/flow-fix/results/asap7/cpr/leakage/6_final.odb``): ``make
+fix-views`` writes them to ``build/views-fix``, one OpenROAD session a
+corner, and ``make fix-views-commit`` copies the abstract and the timing
+models to ``views/fix``, which ``signoff/cpr_fix.toml`` holds to the rebuilt
+ones (``[[rebuilt]]``). The chip uses ``views/fix`` in place of ``views/``.
+The figures in the rest of these notes are release 1.0's; release 1.3's own
+beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0 (``cpr_eco``, ``signoff-eco-2``)
-     - release 1.1 (``cpr_acq``, ``signoff-acq-1``)
+     - release 1.3 (``cpr_fix``, ``signoff-fix-1``)
    * - worst setup slack, SS
      - +1.885 ps
-     - +2.003 ps
+     - +2.002 ps
    * - worst hold slack, FF
      - +0.825 ps
-     - +1.809 ps
+     - +2.870 ps
    * - port skew
      - 17.6 ps
-     - 26.1 ps
+     - 23.4 ps
    * - power at TT on the workload
      - 139.1 mW
-     - 143.3 mW
+     - 143.7 mW
    * - leakage at TT
      - 1.083 mW
-     - 1.091 mW
+     - 1.093 mW
    * - static IR drop, worst rail
      - 2.68%
      - 2.68%
-
-Release 1.2
------------
-
-Release 1.2 (level ``cpr_track``) lets an acquiring subcarrier take the
-frequency of the first locked one every cycle, which removes the two
-limits of release 1.1 (``doc/specification.rst``, Frequency tracking). Its
-bound: sequence lock within 24 pilots from any carrier phase, at power-up
-within 0.5 degrees per symbol either way, and after an enable at any offset
-that the locked subcarriers track, with the own term on or off (runs at
-the default and the common-only weighting). It keeps
-release 1.1's ports, registers and port budgets, and it is made as a
-functional ECO on release 1.1's signed leakage database, so outline, pins,
-clock tree, placement and the supply layers stay as release 1.1's.
-
-Release 1.2 is not released: its ECO route has not yet ended clean
-(``runs/track.rst``), so there is no signed database and no ``views/track``.
-A chip stays on release 1.1's views (``views/acq``) until release 1.2 is
-signed; its views will come from ``make track-views`` and replace
-``views/acq`` without a change to the chip's floorplan or pins.
 
 Views
 -----

@@ -72,7 +72,7 @@ fix-leakage: fix-rtl
 	$(FIX_MAKE) leakage
 
 fix-image:
-	$(FIX_MAKE) image IMAGE_DB=$(FIX_RESULTS)/leakage/6_final.odb IMAGE=$(CURDIR)/runs/layout_fix.png
+	CPR_IMAGE_RESOLUTION=0.2 $(FIX_MAKE) image IMAGE_DB=$(FIX_RESULTS)/leakage/6_final.odb IMAGE=$(CURDIR)/runs/layout_fix.png
 
 fix-views:
 	$(FIX_MAKE) views VIEWS_DIR=$(FIX_VIEWS)

@@ -745,14 +745,69 @@ every flop counted as its scan twin, macros aside, unless marked.
      - 
      - 
 
+   * - ``function-fix-1``
+     - eco/fix.patch
+     - lock, design, bench, coverage and mutants of ``cpr_fix``: bench 16 of 16, 99.8% lines, 99.6% branches, mutants 100% and 95%, the changed logic's drawn mutants caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - ``acq-study-9`` to ``acq-study-13``
+     - model, release 1.3's rules
+     - enables without a locked column, the WEIGHT write to 0x0070 in lock, the power-up bound, the common-only enable: release 1.3 holds every run except 20 of 2,000 at 0.4 deg/symbol (21 to 23 pilots)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - ``route-fix-1``
+     - eco/fix.patch
+     - release 1.3 through the whole flow at the frozen outline (``make fix-final``, 8 threads): 1 h 21 min, detailed route 40 min, 0 violations
+     - 95,977
+     - +8.93 (flow)
+     - 0
+     - +1.10 (flow)
+     -
+     - 0
+     -
+
+   * - ``leakage-fix-1``
+     - eco/fix.patch
+     - leakage ECO on ``route-fix-1`` (15 min): 31,056 cells swapped, 81.4% of the standard cells' leakage saved
+     - 95,977
+     - +2.00
+     - 0
+     - +2.87
+     -
+     - 0
+     -
+
+   * - ``signoff-fix-1``
+     - eco/fix.patch
+     - whole sign-off of ``cpr_fix`` on ``leakage-fix-1`` with ``--record``: SIGNOFF PASS, 29 checks
+     - 85,818
+     - +2.00
+     - 0
+     - +2.87
+     -
+     - 0
+     - 12,022.2
+
 Records: ``synth.rst`` (size, the subcarrier count, merged registers),
 ``place.rst`` (floorplan, placement and slack), ``cts.rst`` (a first clock
 tree, global route and detailed route), ``signoff.rst`` (the whole sign-off
 runs, the review runs and the Vt mix of each database) and ``eco.rst`` (the
 hold ECO trials, the cause of their router failure, and the leakage
-recovery), ``acquisition.rst`` (the model studies of releases 1.1 and 1.2), ``acq.rst``
-(release 1.1 through the flow) and ``track.rst`` (release 1.2's functional
-ECO). From ``signoff-1`` on, WNS, TNS and hold are sign-off's own,
+recovery), ``acquisition.rst`` (the model studies of releases 1.1, 1.2 and 1.3),
+``acq.rst`` (release 1.1 through the flow), ``track.rst`` (release 1.2's
+functional ECO, withdrawn) and ``fix.rst`` (release 1.3 through the flow). From ``signoff-1`` on, WNS, TNS and hold are sign-off's own,
 worst over the corners, with parasitics extracted from the routed layout.
 ``runs/layout.png`` is ``route-2`` after fill, ``runs/layout_acq.png`` is
-``route-acq-3`` after fill.
+``route-acq-3`` after fill, ``runs/layout_fix.png`` is ``leakage-fix-1``.

@@ -45,3 +45,19 @@ cpr_eco,setup_slack_ns,0.001885
 cpr_eco,synth_cells,82002
 cpr_eco,timed_endpoints,30170
 cpr_eco,wire_length_um,361237
+cpr_fix,bench_acquisition_pilots,13
+cpr_fix,bench_carrier_loop_cycles,11
+cpr_fix,bench_symbols_per_cycle,16
+cpr_fix,cell_area_um2,12022.2
+cpr_fix,core_area_um2,23025.7
+cpr_fix,die_area_um2,24434.2
+cpr_fix,excepted_endpoints,7240
+cpr_fix,exceptions,20
+cpr_fix,hold_slack_ns,0.00287
+cpr_fix,max_delays_ns,14.8889
+cpr_fix,period_ns,0.888889
+cpr_fix,power_mw,143.677
+cpr_fix,setup_slack_ns,0.002002
+cpr_fix,synth_cells,92132
+cpr_fix,timed_endpoints,31082
+cpr_fix,wire_length_um,413601
