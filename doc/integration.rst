@@ -28,7 +28,8 @@ acquiring, and after a core reset ``STATUS`` bit 0 stays 0 for 12 core
 cycles longer than the reset, so that the configuration is always
 delivered again (``doc/interface.rst``).
 
-Release 1.3 is signed off (``signoff-fix-1``: SIGNOFF PASS ``cpr_fix``, ``runs/fix.rst``). Its views
+Release 1.3 is commit e4e2b77, signed off and released (``signoff-fix-1``
+and ``release-fix-1``: SIGNOFF PASS ``cpr_fix``, ``runs/fix.rst``). Its views
 come from its leakage-recovered database
 (``build/flow-fix/results/asap7/cpr/leakage/6_final.odb``): ``make
 fix-views`` writes them to ``build/views-fix``, one OpenROAD session a

@@ -800,6 +800,17 @@ every flop counted as its scan twin, macros aside, unless marked.
      - 0
      - 12,022.2
 
+   * - ``release-fix-1``
+     - eco/fix.patch
+     - ``signoff run signoff/cpr_fix.toml --release`` on e4e2b77: SIGNOFF PASS, 30 checks, record 18 of 18
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records: ``synth.rst`` (size, the subcarrier count, merged registers),
 ``place.rst`` (floorplan, placement and slack), ``cts.rst`` (a first clock
 tree, global route and detailed route), ``signoff.rst`` (the whole sign-off

@@ -156,6 +156,17 @@ register-file row is 7.26% of the free tracks; and the Vt mix
      - 80.48%
      - 2.44%
 
+``release-fix-1`` is ``signoff run signoff/cpr_fix.toml -D flow=build/flow-fix
+--release`` on commit e4e2b77, the same database, with no pending row
+(11 min):
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cpr_fix: 30 passed; not applicable: frozen, antenna, levels, faults
+
+That commit is release 1.3.
+
 What was not run: ``make signoff`` from a clean clone (the three chains
 together), and a gate-level run of the four new cases beyond sign-off's own
 ``gatesim`` draw.

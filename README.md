@@ -50,9 +50,10 @@ signoff/cpr_acq.toml --release` (`release-acq-1`) gave SIGNOFF PASS with
 nothing open and no pending row (30 passed, record 18 of 18). Its hand-off
 views are in `views/acq`.
 
-**Release 1.3** is declared by `signoff run signoff/cpr_fix.toml
---release` on the commit that holds its sign-off record (`release-fix-1`,
-`runs/fix.rst`). Its hand-off views are in `views/fix`.
+**Release 1.3** is commit e4e2b77. On it, `signoff run
+signoff/cpr_fix.toml --release` (`release-fix-1`) gave SIGNOFF PASS with
+nothing open and no pending row (30 passed, record 18 of 18). Its hand-off
+views are in `views/fix`.
 
 ## Release 1.3: faults at the ports mended
 
