@@ -420,9 +420,10 @@ class Run:
         low, high = self.reset_low, self.reset_high
         check_all = 0x1F0
         if low is not None and low <= n <= low + 5:
-            # the first edge of the synchronized reset clears the symbol outputs
+            # the first edge of the synchronized reset clears the symbol
+            # outputs, fec_out_valid, tcorr_valid and tcorr_data
             if self.reset_symbols_checked and n >= low + 3:
-                return 1 << 4, [(0, 0)] * 16, 0xFFFF, 0
+                return (1 << 4) | (1 << 5) | (1 << 6) | (1 << 7), [(0, 0)] * 16, 0xFFFF, 0
             return 0, [(0, 0)] * 16, 0, 0
         if self._in_reset(n):
             # reset values, pass-through data unchecked
@@ -543,8 +544,8 @@ class Run:
 
     def core_reset(self, check_symbols=False):
         """Drives core_rst_n low from this cycle on; traffic may go on meanwhile.
-        With check_symbols the symbol outputs are checked from the third
-        cycle of the reset on."""
+        With check_symbols the symbol outputs, fec_out_valid and the tcorr
+        outputs are checked from the third cycle of the reset on."""
         self.core_rst_n = 0
         self.reset_low = self.cycle
         self.reset_high = None

@@ -312,9 +312,6 @@ released. What is left:
   shows the mutant. The clock-gate enable mutants are caught only by the
   column clock check, an extra bench that does not count at a release
   (`tests/README.md`), so a release counts 28 of 30 and 18 of 20.
-- The bench's `fix/reset_lanes` checks the symbol lanes from cycle a + 3,
-  not `tcorr_valid` and `tcorr_data`, which the interface also sets to 0
-  from that cycle.
 - The hold ECO (`make eco`) on release 1.0's database was not run with the
   mended stage, since release 1.0 was not rebuilt in the last two
   sessions. The marker loop of `flow/tcl/eco.tcl` now reads the router's

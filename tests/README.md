@@ -165,7 +165,7 @@ more for each of the four port-level faults that release 1.3 mends.
 
 | run | core cycles | what it covers |
 | --- | --- | --- |
-| `reset_lanes` | 2809 | `ENABLE` = 0xff locked with `sym_in_valid` 1 in every cycle, then core resets of 5 and 40 cycles, each ending two cycles after a pilot; every lane must be 0 from the third cycle of the reset, where `sym_out_valid` falls, and its `.info` has the bench check in every cycle that no lane is other than 0 while `sym_out_valid` is 0 |
+| `reset_lanes` | 2809 | `ENABLE` = 0xff locked with `sym_in_valid` 1 in every cycle, then core resets of 5 and 40 cycles, each ending two cycles after a pilot; every lane, `sym_out_valid`, `fec_out_valid`, `tcorr_valid` and `tcorr_data` must be 0 from the third cycle of the reset, and its `.info` has the bench check in every cycle that no lane is other than 0 while `sym_out_valid` is 0 |
 | `short_reset` | 4591 | `ENABLE` = 0xff in traffic, then core resets of exactly 4 core cycles at each of the nine phases of the core clock against `ring_clk` (input cycle modulo 9), with `STATUS` read in every ring cycle from the start of each; bit 0 must read 0, and the set must come back so that the lanes carry all eight subcarriers again |
 | `acquiring_enable` | 4865 | `ENABLE` = 0x08 from power-up at -0.3 degrees per symbol with the workload's noise and walk; subcarrier 3 locks at pilot 9, its far end restarts its sequence at pilot 33, it drops lock at pilot 40, and `ENABLE` = 0x0C is written in the next frame; both lock within 8 pilots of the enable (`FIGURE acquisition_pilots 8`, held to 20) |
 | `weight_switch` | 8781 | `WEIGHT` = 0x0010 and `ENABLE` = 0xff at +0.3 degrees per symbol, all eight locked, `CARRIER_GAIN` = 0x52 and a counter clear, and `WEIGHT` = 0x0070 40 frames after the lock; lock, symbols and zero counters kept for 64 pilots, with `LOCK` read every 8 pilots |
