@@ -29,7 +29,7 @@ layout, and sign-off timing is flat.
 |---|---|---|---|---|
 | R23: lanes not 0 in the first cycle of a core reset | carries it | carries it | carries it | mended |
 | R24: a 4-cycle core reset can go unseen by the ring side, and the configuration never returns | carries it | carries it | carries it | mended |
-| R25: a subcarrier enabled while every enabled one acquires loads F = 0, and neither locks | no (no acquisition) | carries it | carries it | mended |
+| R25: a subcarrier enabled while every enabled one acquires loads F = 0, and neither locks | no | carries it | carries it | mended |
 | R26: after `WEIGHT` is written to 0x0070 in lock, columns drift apart and lose lock | carries it | carries it | carries it | mended |
 
 **RTL freeze.** Release 1.0's RTL is frozen at 5f38dd4. Release 1.1 changes
