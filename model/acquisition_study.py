@@ -245,6 +245,7 @@ def power_up(case):
     return {
         "first": [first for first, _ in locks],
         "lost": any(lost for _, lost in locks),
+        "held": [held_from(bench.lock_trace[s]) for s in range(8)],
         "frequency_error": [bench.frequency(s) + offset * 64 for s in range(8)],
         "residual": [bench.residual(s) for s in range(8)],
     }
@@ -548,8 +549,20 @@ def lone_lock(bench, column, offset):
     return bench.held(column, SETTLE_FRAMES)
 
 
-def sequence_result(bench, firsts, acquiring):
+def held_from(trace):
+    """Pilot of the trace from which lock is held to its end, None if the trace ends out of lock."""
+    if not trace or not trace[-1]:
+        return None
+    pilot = len(trace)
+    while pilot > 1 and trace[pilot - 2]:
+        pilot -= 1
+    return pilot
+
+
+def sequence_result(bench, firsts, acquiring, origins=None, waiting=()):
+    """waiting: the columns that were acquiring at a later enable made while no enabled column was in lock."""
     columns = sorted(firsts)
+    origins = origins or {}
     return {
         "setup": True,
         "columns": columns,
@@ -557,6 +570,8 @@ def sequence_result(bench, firsts, acquiring):
         "lost": any(firsts[s][1] for s in columns),
         "acquiring": acquiring,
         "freq": [bench.core.freq[s] for s in columns],
+        "held": [held_from(bench.lock_trace[s][origins.get(s, 0):]) for s in columns],
+        "waiting": [s in waiting for s in columns],
     }
 
 
@@ -584,8 +599,9 @@ def acquiring_enable(case):
         bench.frame(write=(WRITE_SYMBOL, (1 << lone) | (1 << added)))
         bench.place(added, rng.uniform(0, 360), offset)
         acquiring = not core.correctors[lone].locked
-        firsts = watch_columns(bench, {lone: len(bench.lock_trace[lone]), added: 0}, CAP)
-        return sequence_result(bench, firsts, acquiring)
+        origins = {lone: len(bench.lock_trace[lone]), added: 0}
+        firsts = watch_columns(bench, origins, CAP)
+        return sequence_result(bench, firsts, acquiring, origins)
 
     # B enabled beside A, A disabled at B's first pilot and enabled again at its second
     if sequence in PAIRS:
@@ -609,13 +625,17 @@ def acquiring_enable(case):
     enable = 0
     for column in order[:case.get("enabled", 8)]:
         enable |= 1 << column
+    waiting = set()
     for place, column in enumerate(order):
+        earlier = [s for s in order[:place] if (enable >> s) & 1]
+        if (enable >> column) & 1 and not any(core.correctors[s].locked for s in earlier):
+            waiting.update(earlier)
         bench.configure(enable & sum(1 << s for s in order[:place + 1]))
         bench.place(column, rng.uniform(0, 360), offset)
         for _ in range(case["step"]):
             bench.frame()
     firsts = watch_columns(bench, {s: 0 for s in range(8) if (enable >> s) & 1}, RAMP_CAP)
-    result = sequence_result(bench, firsts, True)
+    result = sequence_result(bench, firsts, True, waiting=waiting)
     first = order[0]
     result["trace"] = [(locked, degrees_per_frame(frequency) + offset * 64, residual) for locked, frequency, residual
                        in zip(bench.lock_trace[first], bench.frequency_trace[first], bench.residual_trace[first])]
@@ -640,7 +660,8 @@ def late_enable(case):
         if not (FIRST_SET >> s) & 1:
             bench.place(s, rng.uniform(0, 360), offset)
     firsts = watch_columns(bench, {s: 0 for s in range(8)}, CAP)
-    return sequence_result(bench, firsts, acquiring)
+    waiting = [s for s in range(8) if (FIRST_SET >> s) & 1] if acquiring else []
+    return sequence_result(bench, firsts, acquiring, waiting=waiting)
 
 
 # release 1.3: WEIGHT written to the common-only weighting while every column is locked
@@ -1961,11 +1982,106 @@ def margin_study(arguments):
     return out
 
 
+HOLD_OFFSETS = (0.3, -0.3, 0.4, -0.4)
+
+
+def hold_study(arguments):
+    """Pilots from each column's enable to the lock that it then holds, for power-up and for enables made while
+    no enabled column is in lock, split into the columns that were acquiring at a later such enable and the
+    others."""
+    began = time.time()
+    releases = study_releases(arguments, "1.3")
+    count = arguments.seeds or MARGIN_SEEDS
+    seeds = range(SEEDS, SEEDS + count)
+    lines = [("power-up", "-", weighting, offset) for weighting in WEIGHTINGS for offset in HOLD_OFFSETS]
+    lines += [("ramp", step, order, offset) for step in RAMP_STEPS for order in RAMP_ORDERS
+              for offset in HOLD_OFFSETS]
+    lines += [("late", delay, weighting, offset) for delay in LATE_DELAYS[1:] for weighting in WEIGHTINGS
+              for offset in HOLD_OFFSETS]
+
+    def runs_of(release, line):
+        kind, first, second, offset = line
+        if kind == "power-up":
+            return [make_case("power_up", release, second, seed, offset, independent=True) for seed in seeds]
+        if kind == "ramp":
+            return [make_case("acquiring_enable", release, "reset", seed, offset, sequence="ramp", step=first,
+                              order=second) for seed in seeds]
+        return [make_case("late_enable", release, second, seed, offset, gain=RESET_GAIN, delay=first)
+                for seed in seeds]
+
+    cases = [case for release in releases for line in lines for case in runs_of(release, line)]
+    found = run_cases(cases, arguments.processes)
+
+    def worst(values):
+        return max(values, default="-")
+
+    out = []
+    emit = out.append
+    emit("Tables written by model/acquisition_study.py --study hold (releases %s, seeds %d to %d)"
+         % (", ".join(releases), seeds[0], seeds[-1]))
+    emit("\nPilots from a column's enable: first, the first pilot in sequence lock; held, the pilot from which the "
+         "column holds lock to the end of the watch (at least %d pilots). Waiting columns were acquiring at a later "
+         "enable made while no enabled column was in lock; the others are the rest. A loss is a run in which a "
+         "column lost lock after its first lock. Power-up enables all eight columns at once, each at its own phase "
+         "(reset gains); the ramp runs at the reset weighting; the late enable and the ramp are those of the margin "
+         "study, with the same seeds.\n" % HOLD)
+    rows = []
+    tails = {}
+    for release in releases:
+        for line in lines:
+            kind, first, second, offset = line
+            runs = [found[key(case)] for case in runs_of(release, line)]
+            groups = {True: {"first": [], "held": [], "over": 0, "none": 0},
+                      False: {"first": [], "held": [], "over": 0, "none": 0}}
+            losses = 0
+            for run in runs:
+                waiting = run.get("waiting", [False] * len(run["first"]))
+                losses += bool(run["lost"])
+                over = {True: False, False: False}
+                for column_first, column_held, column_waiting in zip(run["first"], run["held"], waiting):
+                    group = groups[column_waiting]
+                    if column_held is None:
+                        group["none"] += 1
+                        over[column_waiting] = True
+                        continue
+                    if column_first is not None:
+                        group["first"].append(column_first)
+                    group["held"].append(column_held)
+                    over[column_waiting] |= column_held > BOUND
+                for column_waiting in (True, False):
+                    groups[column_waiting]["over"] += over[column_waiting]
+            for column_waiting in (True, False):
+                for value in groups[column_waiting]["held"]:
+                    if value > BOUND:
+                        name = "waiting" if column_waiting else "others"
+                        tails.setdefault((release, name), {})
+                        tails[(release, name)][value] = tails[(release, name)].get(value, 0) + 1
+            row = [release, kind, first, second, f"{offset:g}", len(runs), losses]
+            for column_waiting in (True, False):
+                group = groups[column_waiting]
+                if not group["held"] and not group["none"]:
+                    row += ["-"] * 4
+                    continue
+                row += [worst(group["first"]), worst(group["held"]), group["over"], group["none"]]
+            rows.append(row)
+    emit(table([["release", "sequence", "step", "order", "offset", "runs", "losses", "waiting", "", "", "",
+                 "others", "", "", ""],
+                ["", "", "delay", "weighting", "", "", "", "first", "held", "runs over %d" % BOUND, "not held",
+                 "first", "held", "runs over %d" % BOUND, "not held"]], rows))
+    emit("\nColumns held from beyond %d pilots, by the pilot (all rows)\n" % BOUND)
+    pilots_seen = sorted({value for tail in tails.values() for value in tail})
+    emit(table([["release", "columns"] + [str(value) for value in pilots_seen]],
+               [[release, name] + [tail.get(value, 0) for value in pilots_seen]
+                for (release, name), tail in sorted(tails.items())] or [["-", "-"]]))
+    emit("\n%d model runs, %.0f s with %d processes" % (len(cases), time.time() - began, arguments.processes))
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser()
     studies = {"acquisition": acquisition_study, "tracking": tracking_study, "faults": fault_study,
                "spread": spread_study, "enables": enables_study, "weight": weight_study, "bound": bound_study,
-               "common": common_study, "margin": margin_study}
+               "common": common_study, "margin": margin_study, "hold": hold_study}
     parser.add_argument("--study", choices=tuple(studies), default="acquisition")
     parser.add_argument("--releases", help="releases of the later studies (1.1,1.2 for tracking and spread, "
                         "1.1,1.3 for the others, with 1.0 in weight)")
