@@ -229,23 +229,26 @@ def power_up(case):
     offset = case["offset"]
     if offset is None:
         offset = rng.uniform(-SMALL_OFFSET, SMALL_OFFSET)
-    bench.configure(0xFF)
+    # every column unless the case names a set
+    enable = case.get("columns", 0xFF)
+    columns = [s for s in range(8) if (enable >> s) & 1]
+    bench.configure(enable)
     bench.frame()
     # the enabling pilot is in S0, the columns start with the next symbol
-    for s in range(8):
+    for s in columns:
         start = rng.uniform(0, 90) if case["independent"] else case["phase"] + rng.uniform(-SPREAD, SPREAD)
         if case.get("spread"):
             start += 90 * s / 8
         bench.place(s, start + 90 * rng.randrange(4), offset)
-    while len(bench.lock_trace[0]) < CAP + HOLD:
+    while len(bench.lock_trace[columns[0]]) < CAP + HOLD:
         bench.frame()
-        if all(bench.held(s, HOLD) for s in range(8)):
+        if all(bench.held(s, HOLD) for s in columns):
             break
-    locks = [bench.first_lock(s) for s in range(8)]
+    locks = [bench.first_lock(s) for s in columns]
     return {
         "first": [first for first, _ in locks],
         "lost": any(lost for _, lost in locks),
-        "held": [held_from(bench.lock_trace[s]) for s in range(8)],
+        "held": [held_from(bench.lock_trace[s]) for s in columns],
         "frequency_error": [bench.frequency(s) + offset * 64 for s in range(8)],
         "residual": [bench.residual(s) for s in range(8)],
     }
@@ -1983,6 +1986,8 @@ def margin_study(arguments):
 
 
 HOLD_OFFSETS = (0.3, -0.3, 0.4, -0.4)
+# power-up enable masks: all eight columns, columns 0 to 3, column 0
+HOLD_POWER_UP_SETS = (0xFF, 0x0F, 0x01)
 
 
 def hold_study(arguments):
@@ -1993,16 +1998,26 @@ def hold_study(arguments):
     releases = study_releases(arguments, "1.3")
     count = arguments.seeds or MARGIN_SEEDS
     seeds = range(SEEDS, SEEDS + count)
-    lines = [("power-up", "-", weighting, offset) for weighting in WEIGHTINGS for offset in HOLD_OFFSETS]
+    lines = [("power-up", columns, weighting, offset) for columns in HOLD_POWER_UP_SETS for weighting in WEIGHTINGS
+             for offset in HOLD_OFFSETS]
     lines += [("ramp", step, order, offset) for step in RAMP_STEPS for order in RAMP_ORDERS
               for offset in HOLD_OFFSETS]
     lines += [("late", delay, weighting, offset) for delay in LATE_DELAYS[1:] for weighting in WEIGHTINGS
               for offset in HOLD_OFFSETS]
+    if arguments.sequences:
+        kinds = arguments.sequences.split(",")
+        unknown = set(kinds) - {"power-up", "ramp", "late"}
+        if unknown:
+            raise SystemExit(f"--sequences: unknown {', '.join(sorted(unknown))}")
+        lines = [line for line in lines if line[0] in kinds]
 
     def runs_of(release, line):
         kind, first, second, offset = line
         if kind == "power-up":
-            return [make_case("power_up", release, second, seed, offset, independent=True) for seed in seeds]
+            # the case names no set for all eight columns, so that their seeds stay those of acq-study-15
+            more = {} if first == 0xFF else {"columns": first}
+            return [make_case("power_up", release, second, seed, offset, independent=True, **more)
+                    for seed in seeds]
         if kind == "ramp":
             return [make_case("acquiring_enable", release, "reset", seed, offset, sequence="ramp", step=first,
                               order=second) for seed in seeds]
@@ -2022,8 +2037,8 @@ def hold_study(arguments):
     emit("\nPilots from a column's enable: first, the first pilot in sequence lock; held, the pilot from which the "
          "column holds lock to the end of the watch (at least %d pilots). Waiting columns were acquiring at a later "
          "enable made while no enabled column was in lock; the others are the rest. A loss is a run in which a "
-         "column lost lock after its first lock. Power-up enables all eight columns at once, each at its own phase "
-         "(reset gains); the ramp runs at the reset weighting; the late enable and the ramp are those of the margin "
+         "column lost lock after its first lock. Power-up enables the columns of its mask at once, each at its own "
+         "phase (reset gains); the ramp runs at the reset weighting; the late enable and the ramp are those of the margin "
          "study, with the same seeds.\n" % HOLD)
     rows = []
     tails = {}
@@ -2056,7 +2071,8 @@ def hold_study(arguments):
                         name = "waiting" if column_waiting else "others"
                         tails.setdefault((release, name), {})
                         tails[(release, name)][value] = tails[(release, name)].get(value, 0) + 1
-            row = [release, kind, first, second, f"{offset:g}", len(runs), losses]
+            shown = f"0x{first:02X}" if kind == "power-up" else first
+            row = [release, kind, shown, second, f"{offset:g}", len(runs), losses]
             for column_waiting in (True, False):
                 group = groups[column_waiting]
                 if not group["held"] and not group["none"]:
@@ -2067,7 +2083,8 @@ def hold_study(arguments):
     emit(table([["release", "sequence", "step", "order", "offset", "runs", "losses", "waiting", "", "", "",
                  "others", "", "", ""],
                 ["", "", "delay", "weighting", "", "", "", "first", "held", "runs over %d" % BOUND, "not held",
-                 "first", "held", "runs over %d" % BOUND, "not held"]], rows))
+                 "first", "held", "runs over %d" % BOUND, "not held"],
+                ["", "", "enable"] + [""] * 12], rows))
     emit("\nColumns held from beyond %d pilots, by the pilot (all rows)\n" % BOUND)
     pilots_seen = sorted({value for tail in tails.values() for value in tail})
     emit(table([["release", "columns"] + [str(value) for value in pilots_seen]],
@@ -2087,6 +2104,7 @@ def main():
                         "1.1,1.3 for the others, with 1.0 in weight)")
     parser.add_argument("--seeds", type=int, help=f"seeds per row, {SEEDS} ({MARGIN_SEEDS} in margin)")
     parser.add_argument("--processes", type=int, default=4)
+    parser.add_argument("--sequences", help="sequences of the hold study (power-up, ramp, late; all by default)")
     arguments = parser.parse_args()
     study = studies[arguments.study]
     print("\n".join(study(arguments)))
