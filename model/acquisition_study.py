@@ -2014,7 +2014,7 @@ def hold_study(arguments):
     def runs_of(release, line):
         kind, first, second, offset = line
         if kind == "power-up":
-            # the case names no set for all eight columns, so that their seeds stay those of acq-study-15
+            # the case names no set for all eight columns, so that their seeds stay those of acq-study-16
             more = {} if first == 0xFF else {"columns": first}
             return [make_case("power_up", release, second, seed, offset, independent=True, **more)
                     for seed in seeds]
