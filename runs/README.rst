@@ -767,6 +767,17 @@ every flop counted as its scan twin, macros aside, unless marked.
      -
      -
 
+   * - ``acq-study-14`` to ``acq-study-17``
+     - model, release 1.3's rules
+     - 2,000 seeds a row (272,000 runs): a column still acquiring at an enable made while none is locked holds lock from at most 26 pilots after its enable (416 columns beyond 20) and can lose a first lock taken at its 8th pilot (33 columns, all of columns 0 to 3 in the late enable; release 1.1 76); power-up at 0.4 deg/symbol within 22 (3 runs of four columns beyond 20), within 18 with one or eight columns
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
    * - ``route-fix-1``
      - eco/fix.patch
      - release 1.3 through the whole flow at the frozen outline (``make fix-final``, 8 threads): 1 h 21 min, detailed route 40 min, 0 violations
