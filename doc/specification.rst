@@ -405,15 +405,23 @@ track. An enable made while no enabled subcarrier is in lock has the
 power-up bound. Pilots are counted from the column's enable. The bench
 checks the figure ``acquisition_pilots`` against 20.
 
-The enable without a locked column falls short of that bound in one case.
-Its new columns load the right F, but their errors from random phases join
-the carrier mean, which runs over every enabled column while none is
-locked, and that slows how fast the F of a column already acquiring learns
-the offset. Up to 0.3 degrees per symbol every model run met the bound. At
-0.4 degrees per symbol, with columns enabled every two or three pilots or
-seven pilots after the first ones, a column that was already acquiring
-needed 21 to 23 pilots in 20 of 2,000 runs (``acq-study-13``). The columns
-enabled later met it in every run.
+The block falls short of that bound in two cases, and in each a wider
+bound holds (``acq-study-14`` to ``acq-study-17``).
+
+At power-up at 0.4 degrees per symbol, every enabled subcarrier reaches
+sequence lock within 22 pilots. Up to 0.3 degrees per symbol the bound of
+20 holds at power-up.
+
+An enable made while no enabled subcarrier is in lock falls short for a
+column that is still acquiring when the enable is made. The new columns
+load the right F, but their errors from random phases join the carrier
+mean, which runs over every enabled column while none is locked. That slows
+how fast the F of the column already acquiring learns the offset, and it
+can pull a column that has just locked out of lock again. Within a carrier
+offset of 0.4 degrees per symbol, such a column holds sequence lock from
+at most 26 pilots after its own enable, and it can lose a lock taken at
+its 8th pilot before then. Every other column of such a sequence meets the
+bound of 20.
 
 At power-up the carrier mean runs over every enabled column until the first
 one locks, so F learns the common offset from the acquisition errors. The

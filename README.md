@@ -90,13 +90,15 @@ The model study on these rules (`acq-study-9` to `acq-study-13`,
 | power-up, 0 to 0.4 deg/symbol, both weightings | worst 17 pilots | the same runs, identical |
 | common-only enable beside locked columns at 3.6 deg/symbol | 0 of 30 held | 30 of 30 held, worst 11 pilots |
 
-One case falls short of the specification's 20 pilots. An enable made
-while no column is locked has the power-up bound, but at 0.4 degrees per
-symbol a column already acquiring when others are enabled needed 21 to 23
-pilots in 20 of 2,000 runs (`acq-study-13`); every run at 0.3 degrees per
-symbol met it, as did every column enabled later. The new columns' errors
-from random phases join the carrier mean while none is locked and slow how
-fast the first column's F learns the offset.
+Two cases fall short of the specification's 20 pilots, and the
+specification gives each a bound of its own (Carrier acquisition), from
+model runs with 2,000 seeds a row (`acq-study-14` to `acq-study-17`). A
+column still acquiring when others are enabled, while none is locked,
+holds lock from at most 26 pilots after its enable, and can lose a lock
+taken at its 8th pilot before then: the new columns' errors from random
+phases join the carrier mean while none is locked. At power-up at 0.4
+degrees per symbol a column locks within 22 pilots (runs of release 1.3,
+whose power-up runs equalled release 1.1's in `acq-study-10`).
 
 The bench has one case for each fault, each of which fails on release
 1.1's RTL (`make fix-defects-on-1.1`) and passes on release 1.3's:
@@ -157,7 +159,10 @@ route never ended clean, so it was never signed or released, and it was
 withdrawn. Its patch, stage, cases and run records stay in the tree
 (`eco/track*`, `design_track.json`, `signoff/cpr_track.toml`,
 `tests/cases/track`, `runs/track.rst`); neither `make signoff` nor CI
-builds them.
+builds them. Its layout stage (`make track-eco`, resumed by `make
+track-eco-resume`) last ran at ac3b48e (`track-eco-3`) and stopped at its
+round limit with 5 new router markers; its function targets (`make
+track-function`, `make track-fourstate`) last ran in CI at 60bd190.
 
 ## Targets and results
 
@@ -173,7 +178,7 @@ figures from `signoff-fix-1`, unless the row names another run.
 |---|---|---|---|---| --- |
 | throughput | at least 16 symbols per cycle | 16.000 (bench `workload`) | same RTL | 16 (bench `acq/workload`) | 16 (bench `fix/workload`) |
 | carrier loop lag | at most 12 cycles | 11 (bench `phase_step`) | same RTL | 11 (bench `acq/phase_step`) | 11 (bench `fix/phase_step`) |
-| acquisition | from any phase within 20 pilots (release 1.1) | from within 18 degrees only (`acq-study-2`) | same RTL | whole quarter turn; 13 pilots in `acq/acquisition_sweep`, at most 17 in the study | as release 1.1; 13 pilots in `fix/acquisition_sweep`, 8 in `fix/acquiring_enable`; at 0.4 deg/symbol 20 of 2,000 model runs of enables without a locked column need 21 to 23 (`acq-study-13`) |
+| acquisition | from any phase within 20 pilots (release 1.1) | from within 18 degrees only (`acq-study-2`) | same RTL | whole quarter turn; 13 pilots in `acq/acquisition_sweep`, at most 17 in the study | as release 1.1; 13 pilots in `fix/acquisition_sweep`, 8 in `fix/acquiring_enable`; an enable without a locked column: a column still acquiring holds lock from at most 26 pilots (`acq-study-16`); power-up at 0.4 deg/symbol within 22 (`acq-study-15`, `acq-study-17`) |
 | setup, both modes, SS, TT and FF | no violation | worst +0.43 ps (func, SS) | worst +1.89 ps (func, SS) | worst +2.00 ps (func, SS); +221.7 TT, +260.0 FF | worst +2.00 ps (func, SS); +223.9 TT, +303.0 FF |
 | hold, both modes, SS, TT and FF | no violation | worst +0.83 ps (FF) | worst +0.83 ps (FF) | worst +1.81 ps (FF); +13.21 SS, +11.91 TT | worst +2.87 ps (FF); +10.13 SS, +8.94 TT |
 | starting utilization | 54% | 54.3% at the floorplan, 56.0% routed | same layout | 58.0% at the floorplan at the frozen outline, 60.1% placed and routed | 56.3% at the floorplan at the frozen outline, 59.0% placed and routed |
@@ -297,11 +302,16 @@ sign-off, and `signoff/pending` has no row. Releases 1.0 and 1.1 are
 withdrawn for the faults in the table at the top; release 1.2 was never
 released. What is left:
 
-- Release 1.3's one shortfall against the specification's bound: at 0.4
-  degrees per symbol, a column already acquiring when others are enabled,
-  with no column locked, needed 21 to 23 pilots in 20 of 2,000 model runs
-  (`acq-study-13`, `doc/specification.rst`, Carrier acquisition). The
-  bench does not show it: its cases run at 0.3 degrees per symbol. Runs
+- Release 1.3's two shortfalls against the specification's bound of 20
+  pilots, each with its own bound in `doc/specification.rst` (Carrier
+  acquisition): a column still acquiring when others are enabled with none
+  locked holds lock from at most 26 pilots after its enable and can lose
+  a first lock on the way (`acq-study-15`, `acq-study-16`); power-up at 0.4
+  degrees per symbol within 22 (`acq-study-15`, `acq-study-17`). Both
+  figures are the worst of 2,000 seeds a row, not a proof; power-up ran
+  with one, four and eight columns only, and the cause of its tail was not
+  examined. Mending either changes the block, so it needs a new release.
+  The bench does not show them: its cases run at 0.3 degrees per symbol. Runs
   of the four enable sequences at other gains and weightings, a `WEIGHT`
   write back from 0x0070 and a write while a column acquires were not run
   in the model.
@@ -312,11 +322,11 @@ released. What is left:
   shows the mutant. The clock-gate enable mutants are caught only by the
   column clock check, an extra bench that does not count at a release
   (`tests/README.md`), so a release counts 28 of 30 and 18 of 20.
-- The hold ECO (`make eco`) on release 1.0's database was not run with the
-  mended stage, since release 1.0 was not rebuilt in the last two
-  sessions. The marker loop of `flow/tcl/eco.tcl` now reads the router's
-  report, because the call it used (`getAllMarkers`) returns no list in
-  this OpenROAD.
+- The hold ECO (`make eco`) on release 1.0's database last ran at 4d470da
+  (`eco-12`, stopped in the router's second pass) and has never ended
+  clean. The stage at the current commit has not been run: its marker loop
+  in `flow/tcl/eco.tcl` now reads the router's report, because the call it
+  used (`getAllMarkers`) returns no list in this OpenROAD.
 - `make signoff` from a clean clone was not run (about five hours, an
   estimate); each release's chain was run on its own.
 - The leakage ECO leaves the clock tree, the clock gates and the flops at
