@@ -349,7 +349,12 @@ The model leaves out the following, and the chip must allow for them:
   synchronizers and are bounded by the block's own constraints, so they are
   not timed as paths and do not appear in the model.
 - Every path inside the block, which sign-off timed flat. ``release-eco-1`` had
-  +1.89 ps of setup slack at SS and +0.83 ps of hold slack at FF in ``func``.
+  +1.89 ps of setup slack at SS and +0.83 ps of hold slack at FF in ``func``,
+  and ``signoff-fix-1`` (release 1.3) +2.002 ps and +2.870 ps. These margins
+  are the block's alone. Timed flat inside the chip, with the chip's clock
+  and parasitics around it, the block's inner hold paths can read a few
+  picoseconds worse than alone, which margins of this size may not cover;
+  flat timing of the block inside a chip was not run.
 
 Estimates
 ---------

@@ -333,6 +333,9 @@ released. What is left:
   their flavour (LVT for flops and tree). Swapping flops would move the
   tree's load and every hold check, which the slack-based swap cannot judge
   path by path.
+- Release 1.3's inner hold margin (+2.87 ps at FF) is the block's alone;
+  timed flat inside a chip its inner hold paths can read a few picoseconds
+  worse, and such a run was not made (`doc/integration.rst`, Timing model).
 - The timing models carry no OCV derate (`write_timing_model` drops
   `set_timing_derate`), and the abstract blocks every layer over the block
   (`doc/integration.rst`).
