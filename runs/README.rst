@@ -778,6 +778,17 @@ every flop counted as its scan twin, macros aside, unless marked.
      -
      -
 
+   * - ``ci-8``
+     - 8644011
+     - ``.ci/run`` on a clean clone with an empty HOME: 18 passed, 0 failed, 769 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
    * - ``route-fix-1``
      - eco/fix.patch
      - release 1.3 through the whole flow at the frozen outline (``make fix-final``, 8 threads): 1 h 21 min, detailed route 40 min, 0 violations

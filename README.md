@@ -283,7 +283,7 @@ own tests. The flow group builds release 1.0 through global placement at 4
 threads (`make ci-global-place`), then runs the checks on that database
 side by side (`ci-place`'s own, `vt-mix`, `early` and both scan shifts).
 Coverage and mutants of releases 1.0 and 1.1 run in `make signoff`, whose
-sign-off runs of `cpr` and `cpr_acq` hold them. On a clean clone of e4e2b77, CI passed all 18 steps in 763 s (`ci-7`). The flow group sets
+sign-off runs of `cpr` and `cpr_acq` hold them. On a clean clone of 8644011, CI passed all 18 steps in 769 s (`ci-8`). The flow group sets
 the time: alone, release 1.0's synthesis takes about 300 s on one thread
 and global placement about 350 s.
 
